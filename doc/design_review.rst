@@ -1,0 +1,160 @@
+========================
+Dornie-TMX design review
+========================
+
+Before any design work the architecture was reviewed by working concrete cases
+through it and recomputing its budgets. Each fault below was shown with a failing
+case and then fixed in the architecture, which the specification takes over. The
+last column names the testbench run or flow check that covers the case. Its
+result is recorded with that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The window guard judged at ``now`` = 403 (slot 100) and passed target
+       slot 102, but the insert read came in slot 101. The prefetch missed the
+       entry and the clear erased it, uncounted. The guard also compared modulo
+       256, so an event granted 11 slots late fired 1,024 cycles late.
+     - serious
+     - The guard judges in the insert-read cycle against the slot firing then,
+       with full 24-bit slot numbers by signed difference, and takes ``n + 2`` to
+       ``n + 255`` only.
+     - ``+test=lead``: the least lead and one cycle under it, in each of the four
+       phases, and a late event under twelve-port contention, dropped, counted
+       and never fired.
+   * - R2
+     - With a registered ``A_DIN`` the merged write fell on the phase of the
+       clear, so one of the two writes was lost in every slot with an insert,
+       and the write landed in cycle 15.
+     - serious
+     - ``A_DIN`` is driven from the read register through the merge, with hold
+       repair after it. The word is written in every slot with an insert,
+       unchanged on an overflow, so ``A_WEN`` stays registered. The ``A_WEN`` and
+       ``A_MEN`` setup figure is corrected.
+     - A testbench assertion that every calendar gets exactly the phase table's
+       commands in every slot, ``+test=workload`` with no lost or repeated
+       trigger, and placed timing of the merge path at the slow corner.
+   * - R3
+     - At ``STAGE_DEPTH`` 1 with port p sending to output p mod 8, one credit
+       was held for 8 cycles and outputs 4 to 7 got an insert only every other
+       slot, 1,500 triggers per 1,000 cycles. With ready from FIFO space alone a
+       third record could arrive before the first pop and be lost.
+     - serious
+     - The judge stages hold when the FIFO is full, and the port grants
+       ``STAGE_DEPTH + 3`` credits over them and the FIFO.
+     - ``+test=workload`` at ``STAGE_DEPTH`` 1, 2 and 3 by ``make bench-depths``,
+       each reaching 2,000, ``+test=depth_pattern``, and an assertion that no
+       accepted record is lost in staging.
+   * - R4
+     - After an idle gap of 2^25 + 100 cycles a legal event gave a negative
+       difference to the last accepted time and was refused as dead time, and
+       refusals never moved that time, so the port refused everything for
+       235 ms. After ``ev_sync`` an old value blocked events near zero for 35 ms.
+     - serious
+     - The last accepted time carries a valid bit, cleared by the main reset, by
+       ``ev_sync`` and once ``now`` passes it by ``DEAD``.
+     - ``+test=sync``: ``ev_sync`` in mid-traffic followed by events at small
+       times, and an idle gap longer than ``DEAD`` followed by a legal event.
+   * - R5
+     - The bridge caught the acknowledge just before a main reset cleared it and
+       the read data, so the read completed OKAY with zero data. In the mirror
+       case ``presetn`` cleared the held address while the main side still saw
+       the request.
+     - serious
+     - Each reset reaches the other domain through a ``tmx_reset_sync`` (and a
+       ``tmx_sync``, second case 1 below). During a main reset the bridge ignores
+       the acknowledge and answers with ``apb_pslverr``. During an APB reset the
+       main side starts no access.
+     - ``+test=reset_main`` and ``+test=reset_apb``: each reset alone in
+       mid-traffic, at each phase of an APB read and write, and an access in the
+       first cycle after each reset ends.
+   * - R6
+     - March C- leaves its last background in every calendar word, so after BIST
+       about half the entries read as valid and every output fired spurious
+       triggers within 1,024 cycles.
+     - moderate
+     - The calendar sweep runs again when the BIST mode falls, with the ports not
+       ready. The BIST results are kept.
+     - ``+test=bist_then_traffic``: BIST, then traffic with no reset between,
+       firing only the scheduled triggers, with the fail mask still readable.
+       ``+test=mbist`` for the run itself.
+   * - R7
+     - Port 0 took A for output 0 in cycle 1 and B for output 1 in cycle 2. B
+       could request only after A popped and was written in cycle 18, past the
+       14-cycle bound.
+     - moderate
+     - None to the microarchitecture, because letting every staged record
+       request would double the crossbar fan-in to 1,152 bits at depth 2. The
+       bound holds for a record with an empty FIFO and a free column, each record
+       ahead adds up to one slot, and the lead is derived from that.
+     - ``+test=lead``: a record queued behind one other in its port fires on
+       time at the stated lead.
+   * - R8
+     - With bank 0 draining and unreleased and bank 1 holding 40 records, a swap
+       request stopped logging and counted every release as missed, with 216
+       words free.
+     - moderate
+     - The swap request stays pending and logging goes on. Logging stops only
+       while the filling bank is full and the other is unreleased.
+     - ``+test=history``: a swap request with the draining bank unreleased keeps
+       the missed count at zero until the filling bank is full.
+   * - R9
+     - ``A_WEN`` and ``A_MEN`` setup is +0.31 to +0.97 ns at the slow corner, not
+       negative. The crossbar runs up to about 2,500 um (port 0 to column 7), not
+       1,100. With 70 um channels and halos the calendar column left about 2.5 um
+       per macro.
+     - moderate
+     - Figures corrected. Channels of about 60 um with halo, and logic that need
+       not sit at the pins placed west of the column.
+     - Placed timing at the slow corner and the floorplan check in CI.
+
+A second review of the revised architecture found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 30 28
+
+   * - case
+     - failing case
+     - fix
+     - status
+   * - 1
+     - A reset synchronizer's output, which asserts at any moment, fed ordinary
+       logic in the other clock domain (the bridge's error answer, the main
+       side's request handling), so a reset close to a clock edge could leave
+       those flops metastable or split. The held address, data and read data were
+       cleared by a reset while the other side could still be taking them.
+     - A ``tmx_sync`` after each ``tmx_reset_sync`` before any logic uses it. The
+       crossing's held data flops have no reset.
+     - Fixed in the design, covered by ``+test=reset_main`` and
+       ``+test=reset_apb``.
+   * - 2
+     - The three judge stages held together while the FIFO was full. A gap among
+       them counted as a free credit, so ``ev_ready`` rose and the next record
+       was taken into an R1 that was not moving.
+     - Elastic stages. Each advances when the next is empty or advancing, so a
+       gap closes.
+     - Fixed in the design, covered by a port assertion that no handshake finds
+       a held R1, and by ``+test=depth_pattern``.
+   * - 3
+     - ``mbist_en`` went from its pin into several units without a synchronizer,
+       so they could see its change in different cycles, and no mode timed its
+       paths.
+     - One ``tmx_sync``, with everything after it driven from registers. The
+       input is timed in every mode, and the mode's case value is set after the
+       synchronizer.
+     - Fixed in the design, covered by ``+test=bist_then_traffic``.
+   * - 4
+     - After BIST the history's fill and drain counts were left as they were, so
+       the draining bank presented the March patterns that now filled its words
+       as trigger records.
+     - BIST clears the history's bank state (counts, released flag and pending
+       swap) while it owns the macros.
+     - Fixed in the design, covered by ``+test=bist_then_traffic``.

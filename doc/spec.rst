@@ -1,0 +1,928 @@
+========================
+Dornie-TMX specification
+========================
+
+Dornie-TMX is the trigger matrix of one tester site. Twelve event ports take
+timed event records from the site's sources, digitizers and pattern sequencers.
+A 12-by-8 crossbar routes each record to the trigger outputs that want it, and
+each of the eight outputs keeps its triggers in a calendar held in its own
+256x64 SRAM and fires them at their exact cycle and fine step. Two more 256x64
+SRAMs keep a history of fired triggers for software. The block also carries the
+pattern sequencer's 144-bit vector bus from its north edge to its south edge
+through two register stages.
+
+Dornie-TMX is one flat level, ``dornie_tmx``, in IHP SG13G2. The main clock
+``clk`` runs at 143 MHz (7.0 ns) and the APB clock ``pclk`` at 50 MHz,
+asynchronous to it. The ports and registers are listed in *Dornie-TMX ports and
+registers*, which also gives the outcome wherever two requests meet on one
+address or resource.
+
+
+Time and slots
+==============
+
+- Site time is 32 bits. Bits 31:6 are the cycle number and bits 5:0 the fine
+  step, in 1/64 of a cycle.
+- The timebase counts ``now``, the 26-bit number of the current cycle, up by one
+  every cycle.
+- A slot is four cycles. The full slot number is ``now[25:2]`` (24 bits) and the
+  phase is ``now[1:0]``, common to all outputs. A calendar is addressed by the
+  low eight bits of the slot number, so its 256 words cover 1,024 cycles.
+- Cycle numbers are compared as signed 26-bit differences, slot numbers as
+  signed 24-bit differences and whole times as signed 32-bit differences, so the
+  wrap of ``now`` needs no special case.
+
+We say that a step happens in cycle *t* when the logic decides it during *t* and
+registers it at the rising edge that ends *t*. An SRAM access in cycle *t* has its
+command on the macro pins during *t*, and the macro takes it at the edge that
+ends *t*.
+
+The timebase also drives ``hold``. It is high in every cycle in which the
+calendar sweep, the BIST mode or the BIST engine is active. While ``hold`` is
+high the columns grant nothing, and the outputs make no functional SRAM access
+and keep their fire registers cleared. ``ev_ready`` and ``trig_valid`` are low in
+every cycle that follows a cycle with ``hold`` high.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - module
+     - instances
+     - function
+   * - ``dornie_tmx``
+     - top
+     - ports and wiring only
+   * - ``tmx_timebase``
+     - ``u_timebase``
+     - ``now``, phase, ``ev_sync`` handling, sweep control, ``hold``
+   * - ``tmx_port``
+     - ``g_port[p].u_port``, p = 0 to 11
+     - input register, deskew add, judge, route match, staging FIFO, counters
+   * - ``tmx_xbar_column``
+     - ``g_column[k].u_column``, k = 0 to 7
+     - 12-way round-robin arbiter, 12:1 mux of 48 bits, grant return
+   * - ``tmx_output``
+     - ``g_output[k].u_output``
+     - offset add, window guard, calendar read-modify-write with merge, prefetch,
+       clear, fire, counters
+   * - ``tmx_sram``
+     - ``g_calendar[k].u_calendar``, ``u_history_bank_0``, ``u_history_bank_1``
+     - wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (instance ``u_macro``)
+   * - ``tmx_history``
+     - ``u_history``
+     - release logger, two banks filled and drained in turn, missed count, window
+       reads
+   * - ``tmx_regfile``
+     - ``u_regfile``
+     - main-domain registers, address decode and the main side of the APB
+       handshake
+   * - ``tmx_apb_bridge``
+     - ``u_apb_bridge``
+     - APB slave in the ``pclk`` domain and its side of the handshake
+   * - ``tmx_mbist``
+     - ``u_mbist``
+     - March C- over the ten macros through their BIST ports
+   * - ``tmx_vector_stage``
+     - ``u_vec_stage_north``, ``u_vec_stage_south``
+     - one 144-bit register stage of the vector bus, no reset
+   * - ``tmx_reset_sync``
+     - ``u_rst_sync_main``, ``u_rst_sync_apb``, ``u_rst_sync_main_to_apb``,
+       ``u_rst_sync_apb_to_main``
+     - asynchronous assert, two-flop release
+   * - ``tmx_sync``
+     - ``u_mbist_sync``, handshake and reset-indicator synchronizers
+     - two-flop synchronizer
+   * - ``tmx_clock_gate``
+     - several
+     - wrapper of ``sg13g2_slgcp_1``, test enable from ``scan_en``
+
+The SRAM wrapper ties ``A_DLY`` high, ``A_BM`` and ``A_BIST_BM`` to all ones and
+``A_BIST_CLK`` to ``clk``. Every write is a whole word. Clock gates serve
+register groups that load rarely (configuration registers, FIFO entries and the
+fire registers).
+
+The sizing parameter is ``STAGE_DEPTH``, the depth of each port's staging FIFO,
+legal from 1 to 3. The outputs limit the throughput, so the depth changes area
+only. The credit rule below is what makes this true.
+
+
+Data path
+=========
+
+We number the cycles of one record from c1, the cycle at whose end its port
+completes the valid/ready handshake (``ev_valid`` and ``ev_ready`` both high). A
+record that is later refused also completes the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 72
+
+   * - cycle
+     - phase
+     - unit
+     - step
+   * - c1
+     - any
+     - port
+     - R1 takes time, code and sequence number.
+   * - c2
+     -
+     - port
+     - Deskew. ``t' = time + DESKEW[p]`` (sign-extended fine steps, modulo
+       2^32) is registered in R2.
+   * - c3
+     -
+     - port
+     - The judge compares ``t'`` with ``now`` of this cycle and forms the target
+       set. The verdict is registered in R3 and counted.
+   * - c4
+     -
+     - port
+     - An accepted record enters the staging FIFO with its pending mask equal to
+       the target set. A refused record leaves.
+   * - c5
+     -
+     - port
+     - The FIFO head is registered as the port's request ``req[7:0]`` (pending
+       mask) and record ``rec[47:0]`` (time ``t'`` in 47:16, code in 15:8,
+       sequence number in 7:0).
+   * - c6
+     - 1
+     - column
+     - The column arbitrates and registers the granted record, its port number
+       and a one-hot grant.
+   * - c7
+     - 2
+     - output, port
+     - The output's input register takes the record. The port's grant-return
+       register takes the grant.
+   * - c8
+     - 3
+     - output, port
+     - ``target = t' + OFFSET[k]`` (sign-extended fine steps, modulo 2^32). The
+       full target slot is ``S = target[31:8]`` and ``S[7:0]`` is registered at
+       the SRAM address. The port clears the granted pending bit and pops the
+       head when its mask is empty.
+   * - c9
+     - 0
+     - output
+     - Insert read of word ``S[7:0]``. The window guard judges the insert.
+   * - c10
+     - 1
+     - output
+     - The read register at the pin edge takes ``A_DOUT``. (The command on the
+       pins in this cycle is the prefetch read.)
+   * - c11
+     - 2
+     - output
+     - The merged word runs from the read register to ``A_DIN`` and is written
+       to word ``S[7:0]``.
+
+The phases of c6 to c11 are fixed, because a column arbitrates only in phase 1.
+When c5 is not a phase-0 cycle, the request waits in its register for
+``w = (2 - now_c3) mod 4`` cycles, where ``now_c3`` is ``now`` in c3, and the
+steps of c6 to c11 each happen ``w`` cycles later. Without contention, that is
+for a record that finds its port's FIFO empty and its column free, the write
+therefore lands at most 3 cycles after c11, no later than c14, the fourteenth
+cycle counted from the handshake.
+
+Staging and credits
+-------------------
+
+- R1, R2 and R3 are elastic. Each advances when the stage after it is empty or
+  advancing, so a gap closes even while the FIFO is full. R3 moves into the
+  FIFO only when the FIFO has room or pops in the same cycle. A refused record
+  leaves R3 at the end of c4 whatever the FIFO holds.
+- When the FIFO is full a record waits in R1 or R2. It is judged in the cycle in
+  which it moves from R2 to R3, against ``now`` of that cycle, so c3 can be later
+  than c1 + 2.
+- The port's credit count is the number of records in R1, R2, R3 and the FIFO,
+  at most ``STAGE_DEPTH + 3``. ``ev_ready`` is a register. Outside the main
+  reset it is high in a cycle exactly when ``hold`` was low in the cycle before
+  and the count in that cycle is below ``STAGE_DEPTH + 3``. It never depends on
+  ``ev_valid``.
+- A handshake never finds R1 holding a record that does not advance in that
+  cycle, and no accepted record is lost in staging. The testbench asserts both.
+- One credit comes back every two slots. A record taken in c1 that does not
+  wait pops at the end of c8, and its credit serves a handshake in c9. At ``STAGE_DEPTH`` 1 a port still
+  has four credits, which is more than the one record per slot that its columns
+  can take.
+
+Crossbar
+--------
+
+- The head's request reaches every wanted column through the port's request
+  register. All eight columns arbitrate in the same phase, so a record that wants
+  several outputs can be granted by several columns in one slot or in different
+  slots.
+- A column grants one port per slot by round robin. Priority starts at the port
+  after the one last granted. After the main reset and after ``ev_sync`` it
+  starts at port 0. A column grants nothing while ``hold`` is high.
+- The grant register is high for exactly one cycle. It returns to the port
+  through one more register, the port clears that pending bit one cycle later,
+  and the next head's request is in the request register by the next phase-1
+  cycle. A port is therefore granted at most once per column per slot, and pops
+  at most one record per slot.
+
+Judge
+-----
+
+With ``d = t'[31:6] - now`` as a signed 26-bit number, the judge refuses the
+record for the first of these reasons that holds:
+
+1. late, if ``d < LEAD``,
+2. beyond the horizon, if ``d > HORIZON``,
+3. within the dead time, if the last accepted time is valid and the signed
+   32-bit difference ``t' - last`` is below ``DEAD`` (an earlier time than the
+   last accepted one gives a negative difference and is refused here),
+4. no route, if the target set is empty.
+
+Bit k of the target set is set when bit p of ``INPUT_MASK[k]`` is set and
+``(code & mask) == (value & mask)`` with the value and mask of ``MATCH[k]``.
+``LEAD``, ``HORIZON`` and ``DEAD`` are unsigned. A refusal adds one to
+``REFUSED[p]`` and sets its reason's bit in ``FLAGS[p]``. An acceptance adds one
+to ``ACCEPTED[p]``, sets ``last = t'`` and makes it valid. Both take effect at
+the end of the judge cycle, so the next judge on the port sees them.
+
+The last accepted time is made invalid by the main reset, by ``ev_sync``, and in
+every cycle in which the signed 32-bit difference ``{now, 6'b0} - last`` is at
+least ``DEAD``. An acceptance in that cycle wins. A long idle gap or a restart of
+``now`` therefore never blocks a port.
+
+
+Lead and the write bound
+========================
+
+The lead is the least distance, in cycles, between ``now`` at the judge and the
+cycle of ``t'`` for which the trigger is still written in time. We derive it for
+zero offsets and then add what queueing and negative offsets cost.
+
+1. The judge runs in c3 at ``now = N``.
+2. The request is in the request register from ``N + 3``. The column grants in
+   the first phase-1 cycle at or after ``N + 3``, which is ``N + 3 + w`` with
+   ``w = (2 - N) mod 4``.
+3. The insert read comes three cycles after the grant, in phase 0, at
+   ``R = N + 6 + w``, which is at most ``N + 9``. The write follows at ``R + 2``,
+   at most ``N + 11``.
+4. The window guard takes target slots from ``n + 2``, where ``n = R / 4`` is the
+   slot firing at ``R``. The target cycle must therefore be at least ``R + 8``.
+5. In the worst phase ``R = N + 9``, so the target cycle must be at least
+   ``N + 17``. The lead judged from the judge cycle is 17 cycles. Counted from
+   the handshake cycle c1 = ``N - 2`` it is 19 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N mod 4``
+     - grant
+     - insert read
+     - write
+     - least target cycle
+     - least ``d``
+   * - 0
+     - N+5
+     - N+8
+     - N+10
+     - N+16
+     - 16
+   * - 1
+     - N+4
+     - N+7
+     - N+9
+     - N+15
+     - 15
+   * - 2
+     - N+3
+     - N+6
+     - N+8
+     - N+14
+     - 14
+   * - 3
+     - N+6
+     - N+9
+     - N+11
+     - N+17
+     - 17
+
+Further delays add to this:
+
+- Each record ahead of it in its port's FIFO adds at most one slot (4 cycles),
+  because a port pops one record per slot.
+- Each port granted ahead of it at its column adds one slot. Under full
+  contention a column serves twelve ports in twelve slots.
+- A negative output offset moves the target earlier by ``ceil(-OFFSET[k] / 64)``
+  cycles at most.
+- A negative port deskew moves ``t'`` earlier than the time the source sent by
+  ``ceil(-DESKEW[p] / 64)`` cycles at most. ``LEAD`` is judged on ``t'``, so this
+  part counts only in the lead promised to test programs.
+
+``LEAD`` resets to 17, the least value with zero offsets and no contention.
+Software sets it to 17, plus 4 for each slot of queueing that it allows, plus the
+largest negative output offset in whole cycles. The lead that a test program must
+give, counted from the handshake in the time it sends, is ``LEAD + 2`` plus the
+port's negative deskew in whole cycles. A record that is held in R1 or R2 because
+its FIFO is full is judged later than c3, which can only make it late, never
+early.
+
+A record queued behind another shows the added slot. Port 0 takes A for
+output 0 in cycle 1 and B for output 1 in cycle 2, with nothing else active. A
+is granted in cycle 9 and pops in cycle 11, and B is granted in cycle 13 and
+written in cycle 18, within one slot of its own 14-cycle bound (cycle 15).
+
+
+Window guard
+============
+
+The guard judges each insert in the cycle of its insert read (c9), with ``n``
+the full number of the slot firing in that cycle. It takes the insert when the
+signed 24-bit difference ``S - n`` is from 2 to 255. Any other insert is dropped
+and adds one to ``WINDOW_DROPS[k]``, and the calendar is not written in that
+slot.
+
+An insert into slot ``n + 1`` would be missed by the prefetch and erased by the
+clear, which is why the window starts at ``n + 2``. Full slot numbers with a
+signed difference make sure that a late insert is never written into the next
+revolution and a far one never fires early. A far drop cannot happen while
+``HORIZON`` plus ``ceil(OFFSET[k] / 64)`` is at most 1,029 cycles, because the
+insert read falls in phase 0 at least 6 cycles after the judge.
+
+
+Calendar
+========
+
+Each output makes exactly these SRAM accesses in every slot while ``hold`` is
+low, with ``n`` the slot firing now. The testbench asserts that no other command
+reaches a calendar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - phase
+     - command
+     - when
+   * - 0
+     - insert read of word ``S[7:0]``
+     - when the output held a record in c8 in the cycle before
+   * - 1
+     - prefetch read of word ``(n + 1)[7:0]``
+     - always
+   * - 2
+     - insert write of word ``S[7:0]``
+     - when the guard took the insert, also on an overflow
+   * - 3
+     - clear write of zero to word ``(n + 1)[7:0]``
+     - always
+
+The insert read of slot ``s`` always sees the insert write of slot ``s - 1``, so
+consecutive inserts into one word need no bypass. The window keeps inserts away
+from the words being prefetched, cleared and fired. The macro takes one command
+at every clock edge, so the merged word must reach ``A_DIN`` in the cycle after
+the read is registered. ``A_DIN`` is therefore driven from the read register
+through the merge logic with no register in between. It is the one SRAM input
+that is not registered at the pin edge. ``A_WEN`` and ``A_MEN`` follow the phase
+and are registered.
+
+A calendar word holds two 32-bit entries, entry 0 in bits 31:0 and entry 1 in
+bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - valid
+   * - 30:29
+     - cycle in slot, ``target[7:6]``
+   * - 28:23
+     - fine step, ``target[5:0]``
+   * - 22:15
+     - code
+   * - 14:7
+     - sequence number
+   * - 6:3
+     - source port
+   * - 2
+     - merged
+   * - 1:0
+     - zero
+
+An insert is merged, placed or dropped:
+
+- If a valid entry (entry 0 checked first) has the same cycle in slot, the insert
+  merges into it. When the new fine step is smaller, the entry takes the new fine
+  step, code, sequence number and port. Otherwise it keeps its own. Its merged
+  bit is set either way and ``MERGES[k]`` counts one.
+- Otherwise the insert takes the first free entry, entry 0 before entry 1, with
+  its merged bit clear.
+- Otherwise both entries are valid with other cycles, the insert is an overflow,
+  ``OVERFLOWS[k]`` counts one and the word is written back unchanged.
+
+Merging means that an output never holds two triggers for one cycle.
+
+
+Fire
+====
+
+The prefetched word of slot ``n + 1`` is registered at the end of phase 2 and
+fired from registers during slot ``n + 1``. Each valid entry fires in cycle
+``4(n + 1) + cycle in slot``. In that cycle ``trig_valid[k]`` is high and
+``trig_fine`` and ``trig_code`` carry the entry's fine step and code. In every
+other cycle all three are zero. All are driven from registers.
+
+End to end, an event that is accepted on port p and routed to output k fires in
+cycle ``(time + DESKEW[p] + OFFSET[k]) >> 6`` with fine step
+``(time + DESKEW[p] + OFFSET[k]) & 63``, modulo 2^32, unless it is dropped,
+merged away or overflows.
+
+Each fired trigger adds one to ``SENT[k]`` and is passed to the history as a
+release. The receivers' own trigger counts can be checked against ``SENT``, in
+the way the trigger manager of *Readout Control Unit of the Front End
+Electronics for the ALICE Time Projection Chamber* (section III.C) compares the
+number of triggers received by the control unit with that received by the
+front-end chips.
+
+
+History
+=======
+
+Each release is logged as one 64-bit record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 25:0
+     - release cycle, ``now`` in the cycle the trigger fired
+   * - 31:26
+     - fine step
+   * - 39:32
+     - code
+   * - 47:40
+     - sequence number
+   * - 51:48
+     - source port
+   * - 54:52
+     - output
+   * - 55
+     - merged
+   * - 63:56
+     - zero
+
+The logger takes at most one release per cycle. It picks by rotating priority
+over the eight outputs, starting after the output taken last (output 0 first
+after the main reset). Every other release in that cycle is missed and adds one
+to ``HIST_MISSED``.
+
+Two banks take turns, one filling while software drains the other, in the way
+the two memory banks of the readout control unit in *Readout Control Unit of the
+Front End Electronics for the ALICE Time Projection Chamber* (section IV) build
+one event while the previous one is sent. The state is the filling bank F (0
+after reset), its fill count (0 to 256), the drain count of the other bank D, a
+released flag for D (set after reset) and a pending swap request.
+
+- A logged record is written at word ``fill count`` of F, and the count goes up.
+- A swap happens in a cycle in which D is released and F is full or a swap is
+  pending. D becomes the old F with its fill count as drain count, F becomes the
+  old D with a fill count of zero, D is unreleased and the pending request is
+  cleared. A release logged in the swap cycle is written at word 0 of the new F,
+  whose fill count then becomes 1.
+- A swap request written while D is unreleased stays pending, and logging goes on
+  into F meanwhile.
+- Logging stops, and every release is missed, only while F is full and D is
+  unreleased.
+- Software reads D through the 2 KB window and then releases it by a register
+  write. Words of D at and above its drain count hold old data.
+- While BIST owns the macros (BIST mode or the BIST engine active) the history is
+  held cleared. The fill and drain counts are zero, D is released and no swap is
+  pending. Releases in that time are missed. The banks still hold March data
+  afterwards, but no record of it is presented, because both counts are zero.
+- ``ev_sync`` does not touch the history.
+
+
+Register access and the APB crossing
+====================================
+
+Every configuration and status register lives in the ``clk`` domain.
+``tmx_apb_bridge`` runs on ``pclk`` and passes each APB transfer across by a
+four-phase request/acknowledge handshake.
+
+1. The bridge takes the transfer's address, direction and write data into flops
+   without reset and raises its request.
+2. The request crosses through a ``tmx_sync``. The main side performs the access
+   in one cycle (a window read takes the bank's two-cycle read latency), takes
+   the read data into flops without reset and raises its acknowledge.
+3. The acknowledge crosses through a ``tmx_sync``. The bridge completes the
+   transfer with ``apb_pready`` for one cycle and the held read data, and drops
+   its request.
+4. The main side drops its acknowledge when it sees the request low. The bridge
+   starts no new handshake until it sees the acknowledge low.
+
+Address, data and direction are stable while the request is high, and the read
+data while the acknowledge is high, so the held data flops need no synchronizer.
+They have no reset, so that neither domain's reset can change data that the other
+is about to take. The register map, its access rules and the bound on wait
+states are in *Dornie-TMX ports and registers*.
+
+Each domain's reset reaches the other domain through a ``tmx_reset_sync`` and
+then a ``tmx_sync`` before any logic uses it (``u_rst_sync_main_to_apb`` on
+``pclk``, ``u_rst_sync_apb_to_main`` on ``clk``). The logic in the other domain
+therefore sees a reset indicator that changes only at its own clock edges. We
+call these the main-reset indicator in the ``pclk`` domain and the APB-reset
+indicator in the ``clk`` domain.
+
+
+Resets
+======
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each enters its own
+domain through a ``tmx_reset_sync``, asserted at once and released at the second
+rising edge of that domain's clock. A reset must be held low for at least two
+``pclk`` cycles (40 ns).
+
+Main reset alone
+----------------
+
+- The main domain is cleared. The timebase, ports, columns, outputs, history,
+  BIST results and registers return to their reset values. ``ev_ready``,
+  ``trig_valid``, ``mbist_done`` and ``mbist_fail`` are low from the moment the
+  reset asserts. The vector stages have no reset and keep passing ``vec_in`` to
+  ``vec_out``.
+- In the first cycle after the internal reset is released ``now`` is 0. The
+  calendar sweep writes word i of all eight calendars to zero in the cycle with
+  ``now = i``, for i from 0 to 255. ``ev_ready`` can first be high in the cycle
+  with ``now = 257``.
+- In the ``pclk`` domain the bridge ignores the acknowledge from the moment it
+  sees the main-reset indicator. The table below gives the outcome of each
+  transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - transfer
+     - outcome
+   * - in flight, acknowledge seen before the main-reset indicator
+     - OKAY, with its read data
+   * - in flight, acknowledge not seen before the indicator (in the same cycle
+       the indicator wins)
+     - ``apb_pslverr``, read data zero
+   * - begun while the bridge sees the indicator
+     - ``apb_pslverr`` in its first access cycle, read data zero, nothing
+       performed
+   * - begun in the first ``pclk`` cycle after ``rst_n`` rises
+     - ``apb_pslverr``, because the indicator falls at least three ``pclk``
+       edges after ``rst_n`` rises
+   * - begun after the bridge has seen the indicator fall and the acknowledge low
+     - OKAY, performed normally (also during the sweep)
+
+A write that completes OKAY or with an error across a main reset leaves no trace,
+since the reset clears every register. The bridge drops its request while it sees
+the indicator and waits to see the acknowledge low before it starts a new
+handshake.
+
+APB reset alone
+---------------
+
+- The bridge is cleared. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
+  low and the request drops. A transfer in flight is abandoned and never
+  completes.
+- The main domain keeps running. Traffic, triggers, history, counters and
+  configuration are untouched.
+- Once the main side sees the APB-reset indicator it starts no access. An access
+  that it had already started, because the request reached it before the
+  indicator, is performed whole, since the held address and data have no reset.
+  A write whose request was high when ``presetn`` asserted is therefore performed
+  whole or not at all. The main side then drops its acknowledge and, after the
+  indicator falls, waits to see the request low before it takes a new one.
+- After ``presetn`` rises the bridge takes a transfer at the first edge at which
+  it is out of reset and idle and sees ``apb_psel`` high, in the setup or an
+  access phase. A transfer begun in the first ``pclk`` cycle after ``presetn``
+  rises therefore completes OKAY and is performed normally, with more wait
+  states.
+
+No port accepts a transfer while the logic behind it is in reset. ``ev_ready`` is
+low through the main reset and the sweep, and the bridge performs nothing while
+either reset holds.
+
+
+Event synchronization
+=====================
+
+``ev_sync`` is meant for site start-up. When it is high in the cycle with
+``now = X``, the next cycle has ``now = 0`` and a registered flush pulse. The
+flush clears every port's stages, FIFO, request, grant return, credits and last
+accepted time, every column's grant and record and round-robin pointer, and every
+output's input stages and fire registers. The sweep then runs in the cycles with
+``now`` from 0 to 255, as after a reset, and ``ev_ready`` can first be high at
+``now = 257``.
+
+- Handshakes completed in the cycle of ``ev_sync`` and in the one after are
+  discarded and counted nowhere. ``ev_ready`` can be high in those two cycles and
+  is low from the next.
+- A record judged in the ``ev_sync`` cycle is counted and then discarded. No
+  record is judged in the flush cycle.
+- A trigger due in the ``ev_sync`` cycle fires. One due in the next cycle by the
+  old count also fires, in the cycle with ``now = 0``, and its history record
+  shows release cycle 0. No scheduled trigger fires after that.
+- Counters, flags, configuration, the history and the BIST results are not
+  touched. A register access in flight completes normally.
+- ``ev_sync`` high for several cycles acts in each, and the sweep runs from the
+  last.
+- ``ev_sync`` during BIST restarts ``now`` and flushes as usual. The sweep after
+  BIST clears the calendars.
+
+
+Memory BIST
+===========
+
+``mbist_en`` is asynchronous. It passes through one ``tmx_sync`` (``u_mbist_sync``
+on ``clk``) to become the BIST mode. The ports, outputs, sweep control, history
+and the macros' BIST enables are driven only from registers after that
+synchronizer, and the input is timed in every mode.
+
+When the BIST mode rises in cycle M:
+
+- ``hold`` is high from M, the history is held cleared and a sweep in progress
+  stops.
+- Records staged in the ports stay there and are routed after BIST, where the
+  window guard judges them as usual. A record granted at its column but not yet
+  written when ``hold`` rises is lost without being counted. Calendar contents
+  are lost. Traffic is meant to stop before BIST.
+- The previous results are cleared. From M + 2 ``A_BIST_EN`` is high on all ten
+  macros, and after one idle cycle March C- runs, one operation a cycle.
+
+The run applies ``up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)``
+with two backgrounds, solid first and then checkerboard, 5,120 operations in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - background
+     - data for 0
+     - data for 1
+   * - solid
+     - all zeros
+     - all ones
+   * - checkerboard
+     - 0x5555_5555_5555_5555 at even addresses, 0xAAAA_AAAA_AAAA_AAAA at odd
+     - the inverse
+
+The BIST address, data and commands come from one register each and fan out to
+all ten macros, with the bit masks at all ones. Each macro's ``A_DOUT`` is
+compared with the expected word in a register beside that macro, and a mismatch
+sets the macro's sticky fail bit (bit i of the fail mask, calendars 0 to 7, then
+history banks 0 and 1). ``mbist_done`` rises after the last compare, within 5,200
+cycles of M, and stays high. ``mbist_fail`` is the OR of the fail bits. Both are
+registered.
+
+When the BIST mode falls, ``A_BIST_EN`` falls in the next cycle, one idle cycle
+follows, and the sweep then runs its 256 cycles with ``hold`` still high, because
+March C- leaves its last background in every word. ``ev_ready`` can rise after
+that. If the BIST mode falls before the run ends, the run stops, ``mbist_done``
+stays low and the fail bits keep what was found. The results are kept until the
+next BIST run or the main reset. If ``mbist_en`` is high when the main reset is
+released, BIST starts once the mode has passed the synchronizer.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - BIST mode
+   * - ``func``
+     - 7.0 ns
+     - 20.0 ns
+     - 0
+     - 0
+   * - ``scan_shift``
+     - 40.0 ns
+     - 40.0 ns
+     - 1
+     - 0
+   * - ``mbist``
+     - 7.0 ns
+     - 20.0 ns
+     - 0
+     - 1
+
+- Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on every clock in
+  every mode.
+- ``clk`` and ``pclk`` are asynchronous in every mode. Every path between them
+  runs through a ``tmx_sync`` or into a held data flop, and is bounded by a
+  maximum delay of 7.0 ns with its hold check removed, each with its reason in
+  the SDC.
+- The case value of ``scan_en`` is set at its port. The case value of the BIST
+  mode is set at the output of ``u_mbist_sync``, so that ``mbist_en`` stays timed
+  in every mode as an asynchronous input bounded by 7.0 ns to the synchronizer.
+  ``rst_n`` and ``presetn`` reach only reset synchronizers and are bounded the
+  same way by one period of the synchronizer's clock.
+- Scan chains are per clock domain with no mixing. The reset synchronizers stay
+  out of them, and no chain ends on a synchronizer's first stage. The flow adds
+  ``scan_in_N`` and ``scan_out_N``.
+- The clock trunks from the root through the second buffer level are at least
+  twice the minimum width.
+
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle, long side east-west, sized so that the
+synthesized cell area with scan flops plus the ten macros fills 52% of the core.
+
+- Each macro is 784.48 by 118.78 um, 93,180 um2, so the ten take 931,800 um2.
+- The cells are about 0.9 mm2 by estimate. The scan flops are about 10,500 of
+  63.5 um2 (``sg13g2_sdfrbpq_1``), 0.67 mm2, and about 22,000 other cells at
+  about 10 um2 add 0.22 mm2.
+- The core is then (0.9 + 0.93) / 0.52 = 3.5 mm2, about 2,300 by 1,530 um. The
+  first synthesis fixes the cell area, and the outline and die size are recorded
+  in the README from that run.
+
+.. code-block:: text
+
+                    north: vec_in, three VDD/VSS tap pairs
+    +------+--------+------------------------+------------------------+
+    | port | vector |                        | CAL0  784 x 119, R0    |
+    |  0   | stage  |                        | ch0 ..........> trig 0 |
+    |  .   | north  |  register file,        | CAL1                   |
+    |  .   |   |    |  timebase, BIST        | ch1 ..........> trig 1 |
+    |  .   |   |    |                 xbar   |  ...                   |
+    |  .   |   v    |                 columns| CAL7                   |
+    |  11  | stage  | HIST1 / logger / HIST0 | ch7 ..........> trig 7 |
+    +------+--------+------------------------+------------------------+
+         south: vec_out, APB, clocks, resets, test, scan, two tap pairs
+
+- The eight calendars form one column along the east edge, output 0 at the north,
+  each in R0 with its pin edge facing south onto its own channel of about 60 um,
+  halo included. The column takes 8 x 118.78 + 8 x 60 = 1,430 um of the
+  1,530 um. Logic that need not sit at the pins (counters, offset adders) goes
+  west of the column. Each channel holds its calendar's SRAM input and read
+  registers, the merge and the fire logic, and ends at the east edge, where that
+  output's trigger pins sit.
+- The crossbar columns stand just west of the calendar column, each level with
+  its output's channel.
+- The ports form a strip along the west edge, port 0 at the north, with
+  ``ev_sync`` between ports 5 and 6. The vector bus runs north to south in its
+  own strip east of the ports, one stage beside each edge. It crosses the
+  port-to-column fan-in at right angles, on Metal2 and Metal4 against Metal3 and
+  Metal5.
+- The history banks sit south of the middle with their pin edges facing a shared
+  channel that holds the logger, ``u_history_bank_1`` north of it in R0 and
+  ``u_history_bank_0`` south of it in MX. The APB bridge and register file sit
+  between them and the south edge.
+- Signals route on Metal1 to Metal5. The macros block Metal1 to Metal4, so only
+  Metal5 crosses them, and there it shares tracks with the supply straps.
+- The scripts find macros and pins by query. The floorplan check in CI holds the
+  placed design to the utilization, halos, pin sides, macro orientations, scan
+  chains and routing layers above.
+
+
+Power grid
+==========
+
+The chip grid feeds the block through five VDD and five VSS taps on TopMetal2.
+Three pairs sit on the north edge at W/6, W/2 and 5W/6 and two on the south edge
+at W/4 and 3W/4, with W the block's width measured from its west edge. Each VDD
+tap is 20 um west of its VSS tap.
+
+- TopMetal2 straps run east-west, including one along each edge that joins its
+  taps. TopMetal1 straps run north-south across the whole core.
+- Metal5 straps run east-west over each macro and land on its vertical Metal4
+  supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on
+  VDD). TopVia1 joins them to TopMetal1.
+- The standard-cell rows have Metal1 rails, joined to TopMetal1 by via stacks
+  through Via1 to Via4 and TopVia1.
+
+The static IR drop may be 2% of 1.20 V at 1.25 times peak power. The drop is
+linear in current, so that is 1.6% of 1.20 V, 19.2 mV per rail, at the peak
+workload's power. The block's 2% is its share of the chip's budget, since the
+drops of the levels add. We plan 6.4 mV each for the top straps with their
+TopVias, for the Via1 to Via4 stacks, and for the Metal1 rails with the macro
+straps. A stack has four levels of 20 ohm cuts, so n cuts on each level carry at
+most 0.08 n mA at peak within 6.4 mV. With a peak current I, each via level
+needs at least I / 0.08 mA cuts per rail. IR binds here before current density,
+which allows 0.19 mA a cut at peak.
+
+Current density must stay under 60% of the technology LEF's DC limit in every
+grid segment and via at 1.25 times peak, which is 48% of it at peak. The tap
+straps and the via arrays under them carry the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - LEF DC limit
+     - 60% of it
+     - resistance
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um
+     - 0.135 ohm/sq
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+     - 0.103 ohm/sq
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+     - 20 ohm a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+     - 4 ohm a cut
+   * - TopMetal1
+     - 15 mA/um
+     - 9 mA/um
+     - 0.021 ohm/sq
+   * - TopVia2
+     - 10 mA a cut
+     - 6 mA a cut
+     - 2.2 ohm a cut
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+     - 0.0145 ohm/sq
+
+Peak is the ``+test=workload`` run of the testbench. Every port and output is
+busy, the history logs every cycle (the testbench releases banks as they fill)
+and each vector bit toggles every second cycle. The run prints
+``FIGURE triggers_per_kcycle N``, fired triggers per 1,000 cycles over whole slots
+in steady state, which must reach 2,000, one insert per output per slot. The peak
+power, the IR drop and the worst segment come from the sign-off run on that
+activity and are recorded in the README.
+
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the port registers, so a
+register clocked early or late against the mean moves its path by the
+difference. The external delays are those of the port table in *Dornie-TMX
+ports and registers*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - external delay
+     - left inside, after 0.21 ns uncertainty
+   * - event inputs to the first register
+     - 3.8 ns
+     - 2.99 ns
+   * - register to ``ev_ready``
+     - 3.8 ns
+     - 2.99 ns
+   * - register to trigger outputs
+     - 2.8 ns
+     - 3.99 ns
+   * - vector stage to its pins, each way
+     - 3.5 ns
+     - 3.29 ns
+   * - APB, each way
+     - 9 ns on ``pclk``
+     - 10.79 ns
+
+- SRAM read. Clock to ``A_DOUT`` is 5.2 to 5.4 ns at the slow corner, about
+  5.6 ns with 5% derate. The read register sits at the pin edge with no logic
+  ahead of it, which leaves about 1 ns for wire and skew.
+- SRAM inputs. Address and data setup are negative, but ``A_WEN`` and ``A_MEN``
+  need +0.31 to +0.97 ns at the slow corner. Hold is 0.3 to 1.2 ns at the slow
+  corner and 0.1 to 0.5 ns at the fast one. Every SRAM input except the merged
+  ``A_DIN`` comes from a register at the pin edge. We expect about 2,000 hold
+  cells.
+- ``A_DIN`` runs from the read register through the merge and up to about 770 um
+  along the pin edge in one cycle. Its hold repair sits after the merge logic.
+- The BIST address and data registers fan out to all ten macros. Their hold
+  repair sits at those registers.
+- Crossbar. From a port's request and record registers to a column's record
+  register is up to about 2,500 um (port 0 to column 7), with a 12:1 mux, in one
+  cycle with repeaters. The grant returns over the same distance in its own
+  cycle.
+- The two vector stages are one full cycle apart, across about 1,500 um.
+
+The slack of each of these at the slow and fast corners is set by placement and
+routing and recorded in the README and the run records.
+
+
+Sizes
+=====
+
+- About 10,400 to 10,600 flip-flops. The estimate is 400 per port at
+  ``STAGE_DEPTH`` 2, 600 per output with its column, 288 in the vector stages and
+  about 700 in the rest, which sums to 10,588.
+- About 22,000 other cells, near 32,000 instances in all before hold repair.
+- ``STAGE_DEPTH`` is planned at 2, legal from 1 to 3, and is set by the first
+  synthesis. The measured cell count is recorded in the README after synthesis.

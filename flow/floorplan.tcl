@@ -1,0 +1,69 @@
+source flow/kit.tcl
+
+read_db $build/2_scan.odb
+read_constraints func
+check_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CELL AREA
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+# The die is 3:2 with its long side east-west. The core is inset by room for the pins and the supply taps,
+# and holds the cells with scan flops and the ten macros at 52% utilization.
+set utilization 0.52
+set row 3.78
+set site 0.48
+set margin_x [expr {36 * $site}]
+set margin_y [expr {5 * $row}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# (1.5 h - 2 mx)(h - 2 my) = core area, solved for the die height h
+set b [expr {3.0 * $margin_y + 2.0 * $margin_x}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
+set height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
+set height [expr {round($height / (2 * $row)) * 2 * $row}]
+set width [expr {1.5 * $height}]
+
+# The calendar column is flush with the east core edge, so the core's width leaves the column's west edge on the site grid.
+set macro_width [expr {double([[[ord::get_db] findMaster $sram] getWidth]) / $dbu}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + round(($width - 2 * $margin_x - $macro_width) / $site) * $site + $macro_width}]
+set core_y1 [expr {$height - $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# TRACKS
+# The kit's cells sit on a 0.48 um site and 0.42 um horizontal pitch, so the tracks of Metal1 to Metal5 follow both.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# REPORT
+set core [$block getCoreArea]
+set core_um2 [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "die_um %.2f x %.2f" $width $height]
+puts $report [format "core_um %.2f x %.2f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
+close $report
+
+write_db $build/3_floorplan.odb

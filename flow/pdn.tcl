@@ -1,0 +1,122 @@
+source flow/kit.tcl
+
+read_db $build/5_pins.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# SUPPLY NETS
+# The SRAMs' array supply VDDARRAY! is joined to the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal1 pairs are centred every W/36, so that one pair lies under each tap, with VDD 20 um west of VSS.
+# A stripe's offset locates its centre line from the core's west edge.
+set pair_pitch [expr {$width / 36.0}]
+set pair_gap 20.0
+set top1_width 5.0
+set top1_offset [expr {$pair_pitch - $pair_gap / 2 - $core_x0}]
+set top2_width 5.0
+set top2_pitch 75.6
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -spacing [expr {$pair_gap - $top1_width}] \
+  -pitch $pair_pitch -offset $top1_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -spacing [expr {$pair_gap - $top2_width}] \
+  -pitch $top2_pitch -offset [expr {$top2_pitch / 2}] -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The SRAMs' supply pins are upright Metal4 stripes, VDD! in the lower third and VDDARRAY! above it,
+# so horizontal Metal5 pairs over each macro reach both and rise to TopMetal1.
+define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 4.0 -starts_with POWER
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# TAPS
+# The chip grid feeds the block through TopMetal2 pads at the die edge, each over the end of a TopMetal1
+# strap of its own net: three pairs on the north edge and two on the south, VDD 20 um west of VSS.
+set via [$tech findVia TopVia2EWNS]
+set top1 [$tech findLayer TopMetal1]
+set top2 [$tech findLayer TopMetal2]
+set via_pitch 2.0
+set via_margin 0.95
+
+foreach {edge fraction} {north 1/6 north 1/2 north 5/6 south 1/4 south 3/4} {
+  set center [expr {$width * double([lindex [split $fraction /] 0]) / [lindex [split $fraction /] 1]}]
+  foreach {net_name x} [list VDD [expr {$center - $pair_gap / 2}] VSS [expr {$center + $pair_gap / 2}]] {
+    set net [$block findNet $net_name]
+    set strap ""
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $top1 && [$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu} {
+          set strap $box
+        }
+      }
+    }
+    if {$strap eq ""} {
+      error [format "no TopMetal1 %s strap under the %s tap at x = %.2f" $net_name $edge $x]
+    }
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    if {$edge eq "north"} {
+      set y0 [expr {round(($core_y1 + 2.0) * $dbu)}]
+      set y1 [$die yMax]
+    } else {
+      set y0 [$die yMin]
+      set y1 [expr {round(($core_y0 - 2.0) * $dbu)}]
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $top2 $x0 $y0 $x1 $y1 STRIPE
+    for {set vx [expr {$x0 + round($via_margin * $dbu)}]} {$vx <= $x1 - $via_margin * $dbu} {incr vx [expr {round($via_pitch * $dbu)}]} {
+      for {set vy [expr {$y0 + round($via_margin * $dbu)}]} {$vy <= $y1 - $via_margin * $dbu} {incr vy [expr {round($via_pitch * $dbu)}]} {
+        odb::dbSBox_create $swire $via $vx $vy STRIPE
+      }
+    }
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setIoType INOUT
+      $bterm setSigType [$net getSigType]
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $top2 $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+  }
+}
+
+# SUPPLY CHECKS
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "$unconnected supply pins are unconnected"
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build/6_pdn.odb

@@ -1,0 +1,70 @@
+source flow/kit.tcl
+
+read_db $build/4_macros.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {double([$die dx]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+proc bits {name first count} {
+  set names {}
+  for {set i $first} {$i < $first + $count} {incr i} {
+    lappend names "$name\[$i\]"
+  }
+  return $names
+}
+
+proc macro_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# EVENT PORTS
+# Each port's pins stay together in its own slice of the west edge, port 0 at the north.
+set slice [expr {($core_y1 - $core_y0) / 12.0}]
+for {set p 0} {$p < 12} {incr p} {
+  set top [expr {$core_y1 - $p * $slice}]
+  set pins [concat "ev_valid\[$p\]" "ev_ready\[$p\]" [bits ev_time [expr {32 * $p}] 32] \
+    [bits ev_code [expr {8 * $p}] 8] [bits ev_seq [expr {8 * $p}] 8]]
+  set_io_pin_constraint -pin_names $pins -region left:[expr {$top - $slice + 4}]-[expr {$top - 4}] -group -order
+}
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set_io_pin_constraint -pin_names ev_sync -region left:[expr {$middle - 3}]-[expr {$middle + 3}]
+
+# VECTOR BUS
+# The bus crosses in its own strip between the ports and the history banks, entering north and leaving south.
+lassign [macro_box u_history_bank_0.u_macro] history_x
+set vector_x0 [expr {$core_x0 + 0.65 * ($history_x - $core_x0)}]
+set vector_x1 [expr {$vector_x0 + 160.0}]
+set_io_pin_constraint -pin_names [bits vec_in 0 144] -region top:$vector_x0-$vector_x1 -group -order
+set_io_pin_constraint -pin_names [bits vec_out 0 144] -region bottom:$vector_x0-$vector_x1 -group -order
+
+# TRIGGER OUTPUTS
+# Output k leaves on the east edge at the mouth of its calendar's channel.
+for {set k 0} {$k < 8} {incr k} {
+  lassign [macro_box "g_calendar\\\[$k\\\].u_calendar.u_macro"] x0 y0
+  set pins [concat "trig_valid\[$k\]" [bits trig_fine [expr {6 * $k}] 6] [bits trig_code [expr {8 * $k}] 8]]
+  set_io_pin_constraint -pin_names $pins -region right:[expr {$y0 - 50}]-[expr {$y0 - 10}] -group -order
+}
+
+# SOUTH EDGE
+# The clock enters in the middle, the APB bus west of it under the register file, resets and test pins beside it.
+set center [expr {$width / 2}]
+set apb [concat apb_psel apb_penable apb_pwrite [bits apb_paddr 0 12] [bits apb_pwdata 0 32] \
+  [bits apb_prdata 0 32] apb_pready apb_pslverr]
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$center - 2}]-[expr {$center + 2}]
+set_io_pin_constraint -pin_names $apb -region bottom:$history_x-[expr {$center - 40}] -group
+set_io_pin_constraint -pin_names {pclk presetn} -region bottom:[expr {$center - 40}]-[expr {$center - 10}]
+set_io_pin_constraint -pin_names rst_n -region bottom:[expr {$center + 10}]-[expr {$center + 25}]
+set_io_pin_constraint -pin_names {scan_en mbist_en mbist_done mbist_fail} \
+  -region bottom:[expr {$center + 25}]-[expr {$center + 60}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+write_db $build/5_pins.odb

@@ -1,0 +1,54 @@
+yosys -import
+
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLOW_BUILD)
+set stdcell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_lib $out/kit/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Clock gates are instantiated in the RTL, so none of the gating cells is offered to the mappers.
+set dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2} {
+  lappend dont_use -dont_use $cell
+}
+
+# READ
+read_liberty -overwrite -setattr liberty_cell -lib $stdcell_lib $sram_lib
+read_slang -D SYNTHESIS --ignore-assertions --top dornie_tmx {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top dornie_tmx
+
+# GENERIC SYNTHESIS
+synth -top dornie_tmx -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+
+# Flops take the name of the register they drive.
+yosys rename -wire
+opt -purge
+
+# MAPPING
+techmap -map $platform/cells_latch.v
+dfflibmap -liberty $stdcell_lib {*}$dont_use
+opt
+setundef -zero
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+
+# Delay-driven mapping without ABC's own buffering, which doubled the cell count and is redone after placement.
+abc -script flow/abc.script -liberty $stdcell_lib {*}$dont_use \
+  -constr $out/abc.constr -D 7000
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# REPORTS
+tee -o $out/reports/synth_check.txt check
+tee -o $out/reports/synth_stat.txt stat -liberty $stdcell_lib -liberty $sram_lib
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

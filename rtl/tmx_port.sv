@@ -1,0 +1,404 @@
+// Event port with deskew, judge, staging FIFO and column request.
+module tmx_port #(
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int PORT_ID     = 0,  // names the instance only
+  /* verilator lint_on UNUSEDPARAM */
+  parameter int STAGE_DEPTH = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        ev_valid,
+  input  logic [31:0] ev_time,
+  input  logic [7:0]  ev_code,
+  input  logic [7:0]  ev_seq,
+  output logic        ev_ready,
+
+  input  logic [25:0] now,
+  input  logic        flush,
+  input  logic        hold,
+
+  input  logic [15:0] cfg_deskew,
+  input  logic [15:0] cfg_lead,
+  input  logic [15:0] cfg_horizon,
+  input  logic [15:0] cfg_dead,
+  input  logic [7:0]  cfg_route,
+  input  logic [63:0] cfg_match_value,
+  input  logic [63:0] cfg_match_mask,
+
+  input  logic [7:0]  grant,
+  output logic [7:0]  req,
+  output logic [47:0] rec,
+
+  output logic [31:0] accepted_count,
+  output logic [31:0] refused_count,
+  output logic [3:0]  flags,
+  input  logic [3:0]  flags_clear
+);
+
+  localparam int CAPACITY      = STAGE_DEPTH + 3;
+  localparam int CREDIT_WIDTH  = $clog2(CAPACITY + 1);
+  localparam int POINTER_WIDTH = (STAGE_DEPTH > 1) ? $clog2(STAGE_DEPTH) : 1;
+  localparam int COUNT_WIDTH   = $clog2(STAGE_DEPTH + 1);
+
+  function automatic logic [POINTER_WIDTH-1:0] next_pointer(input logic [POINTER_WIDTH-1:0] pointer);
+    if (pointer == POINTER_WIDTH'(STAGE_DEPTH - 1)) begin
+      next_pointer = '0;
+    end else begin
+      next_pointer = pointer + 1'b1;
+    end
+  endfunction
+
+  // Records are {time[31:0], code[7:0], seq[7:0]}
+  logic        transfer;
+  logic        input_valid;
+  logic [47:0] input_record;
+  logic        deskewed_valid;
+  logic [47:0] deskewed_record;
+  logic        judged_valid;
+  logic [47:0] judged_record;
+  logic        judged_accept;
+  logic [7:0]  judged_targets;
+
+  logic        input_leave;
+  logic        deskewed_leave;
+  logic        deskewed_free;
+  logic        judged_leave;
+  logic        judged_free;
+  logic        fifo_room;
+  logic        push;
+  logic        pop;
+  logic        refused_exit;
+
+  logic [COUNT_WIDTH-1:0]   fifo_count;
+  logic [POINTER_WIDTH-1:0] head;
+  logic [POINTER_WIDTH-1:0] tail;
+  logic [7:0]               grant_return;
+  logic [STAGE_DEPTH-1:0][7:0]  entry_pending;
+  logic [STAGE_DEPTH-1:0][47:0] entry_record;
+  logic [7:0]               head_pending;
+  logic [47:0]              head_record;
+
+  // ELASTIC STAGE CONTROL
+  // Each stage moves on whenever the stage after it is empty or moving, so no gap is ever held.
+  assign transfer       = ev_valid & ev_ready;
+  assign fifo_room      = (fifo_count != COUNT_WIDTH'(STAGE_DEPTH)) | pop;
+  assign judged_leave   = judged_valid & (~judged_accept | fifo_room);
+  assign judged_free    = ~judged_valid | judged_leave;
+  assign deskewed_leave = deskewed_valid & judged_free;
+  assign deskewed_free  = ~deskewed_valid | deskewed_leave;
+  assign input_leave    = input_valid & deskewed_free;
+  assign push           = judged_leave & judged_accept;
+  assign refused_exit   = judged_leave & ~judged_accept;
+
+  // INPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (flush) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= transfer | (input_valid & ~input_leave);
+    end
+  end
+
+  logic input_clock;
+
+  tmx_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    input_record <= {ev_time, ev_code, ev_seq};
+  end
+
+  // DESKEW
+  logic [31:0] deskewed_time;
+
+  assign deskewed_time = input_record[47:16] + {{16{cfg_deskew[15]}}, cfg_deskew};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deskewed_valid <= 1'b0;
+    end else if (flush) begin
+      deskewed_valid <= 1'b0;
+    end else begin
+      deskewed_valid <= input_leave | (deskewed_valid & ~deskewed_leave);
+    end
+  end
+
+  logic deskewed_clock;
+
+  tmx_clock_gate u_deskewed_gate (
+    .clk         (clk),
+    .enable      (input_leave),
+    .test_enable (scan_en),
+    .gated_clk   (deskewed_clock)
+  );
+
+  always_ff @(posedge deskewed_clock) begin
+    deskewed_record <= {deskewed_time, input_record[15:0]};
+  end
+
+  // JUDGE
+  logic [31:0] candidate_time;
+  logic [7:0]  candidate_code;
+  logic [25:0] cycle_difference;
+  logic [31:0] last_difference;
+  logic [31:0] expiry_difference;
+  logic [31:0] last_time;
+  logic        last_valid;
+  logic        last_expired;
+  logic        is_late;
+  logic        is_beyond;
+  logic        is_dead;
+  logic        no_route;
+  logic        accept;
+  logic        judge;
+  logic [7:0]  targets;
+  logic [3:0]  reason;
+
+  assign candidate_time    = deskewed_record[47:16];
+  assign candidate_code    = deskewed_record[15:8];
+  assign cycle_difference  = candidate_time[31:6] - now;
+  assign last_difference   = candidate_time - last_time;
+  assign expiry_difference = {now, 6'd0} - last_time;
+
+  assign is_late      = $signed(cycle_difference) < $signed({10'd0, cfg_lead});
+  assign is_beyond    = $signed(cycle_difference) > $signed({10'd0, cfg_horizon});
+  assign is_dead      = last_valid & ($signed(last_difference) < $signed({16'd0, cfg_dead}));
+  assign last_expired = $signed(expiry_difference) >= $signed({16'd0, cfg_dead});
+
+  for (genvar k = 0; k < 8; k++) begin : g_route
+    logic [7:0] match_value;
+    logic [7:0] match_mask;
+
+    assign match_value = cfg_match_value[k*8 +: 8];
+    assign match_mask  = cfg_match_mask[k*8 +: 8];
+    assign targets[k]  = cfg_route[k] & ((candidate_code & match_mask) == (match_value & match_mask));
+  end
+
+  assign no_route = targets == 8'd0;
+  assign accept   = ~is_late & ~is_beyond & ~is_dead & ~no_route;
+  assign judge    = deskewed_leave & ~flush;
+
+  // Refusal reason, one bit, late first
+  assign reason[0] = is_late;
+  assign reason[1] = ~is_late & is_beyond;
+  assign reason[2] = ~is_late & ~is_beyond & is_dead;
+  assign reason[3] = ~is_late & ~is_beyond & ~is_dead & no_route;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judged_valid  <= 1'b0;
+      judged_accept <= 1'b0;
+    end else if (flush) begin
+      judged_valid  <= 1'b0;
+      judged_accept <= 1'b0;
+    end else begin
+      judged_valid <= deskewed_leave | (judged_valid & ~judged_leave);
+      if (deskewed_leave) begin
+        judged_accept <= accept;
+      end
+    end
+  end
+
+  logic judged_clock;
+
+  tmx_clock_gate u_judged_gate (
+    .clk         (clk),
+    .enable      (deskewed_leave),
+    .test_enable (scan_en),
+    .gated_clk   (judged_clock)
+  );
+
+  always_ff @(posedge judged_clock) begin
+    judged_record  <= deskewed_record;
+    judged_targets <= targets;
+  end
+
+  // VERDICT REGISTERS
+  logic record_accepted;
+  logic record_refused;
+  logic accepted_clock;
+  logic refused_clock;
+
+  assign record_accepted = judge & accept;
+  assign record_refused  = judge & ~accept;
+
+  // The last accepted time shares the accept counter's gated clock.
+  tmx_clock_gate u_accepted_gate (
+    .clk         (clk),
+    .enable      (record_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (accepted_clock)
+  );
+
+  tmx_clock_gate u_refused_gate (
+    .clk         (clk),
+    .enable      (record_refused),
+    .test_enable (scan_en),
+    .gated_clk   (refused_clock)
+  );
+
+  // Last accepted time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= record_accepted | (last_valid & ~flush & ~last_expired);
+    end
+  end
+
+  always_ff @(posedge accepted_clock) begin
+    last_time <= candidate_time;
+  end
+
+  // COUNTERS AND FLAGS
+  always_ff @(posedge accepted_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_count <= '0;
+    end else begin
+      accepted_count <= accepted_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge refused_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      refused_count <= '0;
+    end else begin
+      refused_count <= refused_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags <= '0;
+    end else begin
+      flags <= (flags & ~flags_clear) | (reason & {4{judge}});
+    end
+  end
+
+  // STAGING FIFO
+  assign pop = (fifo_count != '0) & ((head_pending & ~grant_return) == 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head       <= '0;
+      tail       <= '0;
+      fifo_count <= '0;
+    end else if (flush) begin
+      head       <= '0;
+      tail       <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (pop) begin
+        head <= next_pointer(head);
+      end
+      if (push) begin
+        tail <= next_pointer(tail);
+      end
+      if (push & ~pop) begin
+        fifo_count <= fifo_count + 1'b1;
+      end else if (pop & ~push) begin
+        fifo_count <= fifo_count - 1'b1;
+      end
+    end
+  end
+
+  // An entry's pending mask is zero exactly when the entry is free, so the head mask needs no valid qualifier.
+  for (genvar i = 0; i < STAGE_DEPTH; i++) begin : g_entry
+    logic        write_entry;
+    logic        is_head;
+    logic        entry_clock;
+    logic [7:0]  pending;
+    logic [47:0] record;
+
+    assign write_entry = push & (tail == POINTER_WIDTH'(i));
+    assign is_head     = head == POINTER_WIDTH'(i);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= '0;
+      end else if (flush) begin
+        pending <= '0;
+      end else if (write_entry) begin
+        pending <= judged_targets;
+      end else if (is_head) begin
+        pending <= pending & ~grant_return;
+      end
+    end
+
+    tmx_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (write_entry),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      record <= judged_record;
+    end
+
+    assign entry_pending[i] = pending;
+    assign entry_record[i]  = record;
+  end
+
+  always_comb begin
+    head_pending = '0;
+    head_record  = '0;
+    for (int i = 0; i < STAGE_DEPTH; i++) begin
+      if (head == POINTER_WIDTH'(i)) begin
+        head_pending = entry_pending[i];
+        head_record  = entry_record[i];
+      end
+    end
+  end
+
+  // COLUMN REQUEST AND GRANT RETURN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req          <= '0;
+      grant_return <= '0;
+    end else if (flush) begin
+      req          <= '0;
+      grant_return <= '0;
+    end else begin
+      req          <= head_pending;
+      grant_return <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rec <= head_record;
+  end
+
+  // CREDITS
+  // Ready is registered, so it is computed from the occupancy after this cycle's departures and arrival.
+  // The timebase raises hold in the flush cycle, which keeps ready low while the pipeline empties.
+  logic [CREDIT_WIDTH-1:0] occupancy;
+  logic [CREDIT_WIDTH-1:0] occupancy_kept;
+  logic                    room_after_transfer;
+  logic                    room_without_transfer;
+
+  assign occupancy = CREDIT_WIDTH'(input_valid) + CREDIT_WIDTH'(deskewed_valid) + CREDIT_WIDTH'(judged_valid)
+                   + CREDIT_WIDTH'(fifo_count);
+  assign occupancy_kept        = occupancy - CREDIT_WIDTH'(refused_exit) - CREDIT_WIDTH'(pop);
+  assign room_after_transfer   = occupancy_kept < CREDIT_WIDTH'(CAPACITY - 1);
+  assign room_without_transfer = occupancy_kept < CREDIT_WIDTH'(CAPACITY);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_ready <= 1'b0;
+    end else if (transfer) begin
+      ev_ready <= ~hold & room_after_transfer;
+    end else begin
+      ev_ready <= ~hold & room_without_transfer;
+    end
+  end
+
+endmodule
