@@ -18,25 +18,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.0, "target_ns": 7.0},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.0,
+      "target_ns": 7.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dornie_tmx_tb",
-    "files": ["tb/dornie_tmx_tb.sv"],
+    "files": [
+      "tb/dornie_tmx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=depth_pattern",
+      "+test=mbist",
+      "+test=bist_then_traffic",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=lead",
+      "+test=sync",
+      "+test=merge",
+      "+test=history",
+      "+test=routing"
+    ],
+    "seconds": 40
   },
   "spec": "doc/spec.rst",
   "model": "model/tmx_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_triggers_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_triggers_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

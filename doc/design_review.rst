@@ -5,8 +5,10 @@ Dornie-TMX design review
 Before any design work the architecture was reviewed by working concrete cases
 through it and recomputing its budgets. Each fault below was shown with a failing
 case and then fixed in the architecture, which the specification takes over. The
-last column names the testbench run or flow check that covers the case. Its
-result is recorded with that run.
+last column names the testbench run, RTL assertion or flow check that covers the
+case. The results of the testbench runs are given in *Dornie-TMX verification*,
+section Runs. The flow checks (placed timing and the floorplan check) have no
+recorded result yet.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +40,10 @@ result is recorded with that run.
        repair after it. The word is written in every slot with an insert,
        unchanged on an overflow, so ``A_WEN`` stays registered. The ``A_WEN`` and
        ``A_MEN`` setup figure is corrected.
-     - A testbench assertion that every calendar gets exactly the phase table's
-       commands in every slot, ``+test=workload`` with no lost or repeated
-       trigger, and placed timing of the merge path at the slow corner.
+     - The assertion ``phase_table`` in ``tmx_output``, which checks every
+       calendar's commands against the phase table in every slot,
+       ``+test=workload`` with no lost or repeated trigger, and placed timing of
+       the merge path at the slow corner.
    * - R3
      - At ``STAGE_DEPTH`` 1 with port p sending to output p mod 8, one credit
        was held for 8 cycles and outputs 4 to 7 got an insert only every other
@@ -49,9 +52,9 @@ result is recorded with that run.
      - serious
      - The judge stages hold when the FIFO is full, and the port grants
        ``STAGE_DEPTH + 3`` credits over them and the FIFO.
-     - ``+test=workload`` at ``STAGE_DEPTH`` 1, 2 and 3 by ``make bench-depths``,
-       each reaching 2,000, ``+test=depth_pattern``, and an assertion that no
-       accepted record is lost in staging.
+     - ``+test=workload`` and ``+test=depth_pattern`` at ``STAGE_DEPTH`` 1, 2
+       and 3 by ``make bench-depths``, each reaching 2,000, and the assertion
+       ``staging_keeps_record`` in ``tmx_port``.
    * - R4
      - After an idle gap of 2^25 + 100 cycles a legal event gave a negative
        difference to the last accepted time and was refused as dead time, and
@@ -61,7 +64,9 @@ result is recorded with that run.
      - The last accepted time carries a valid bit, cleared by the main reset, by
        ``ev_sync`` and once ``now`` passes it by ``DEAD``.
      - ``+test=sync``: ``ev_sync`` in mid-traffic followed by events at small
-       times, and an idle gap longer than ``DEAD`` followed by a legal event.
+       times, and an idle gap longer than ``DEAD`` followed by a legal event. The
+       idle-gap check passes with or without the expiry, so the 2^25-cycle case
+       itself is not covered.
    * - R5
      - The bridge caught the acknowledge just before a main reset cleared it and
        the read data, so the read completed OKAY with zero data. In the mirror
@@ -141,8 +146,9 @@ A second review of the revised architecture found four more cases.
        was taken into an R1 that was not moving.
      - Elastic stages. Each advances when the next is empty or advancing, so a
        gap closes.
-     - Fixed in the design, covered by a port assertion that no handshake finds
-       a held R1, and by ``+test=depth_pattern``.
+     - Fixed in the design, covered by the assertion ``staging_keeps_record`` in
+       ``tmx_port``, by the port's elastic stages and by
+       ``+test=depth_pattern``.
    * - 3
      - ``mbist_en`` went from its pin into several units without a synchronizer,
        so they could see its change in different cycles, and no mode timed its

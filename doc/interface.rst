@@ -38,7 +38,7 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - in
      - 1
      - async
-     - one period of each synchronizer's clock
+     - 3.5 ns to each synchronizer
      - Main reset, active low. Goes only to ``u_rst_sync_main`` and
        ``u_rst_sync_main_to_apb``.
    * - ``pclk``
@@ -51,7 +51,7 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - in
      - 1
      - async
-     - one period of each synchronizer's clock
+     - 3.5 ns to each synchronizer
      - APB reset, active low. Goes only to ``u_rst_sync_apb`` and
        ``u_rst_sync_apb_to_main``.
    * - ``ev_valid``
@@ -138,7 +138,8 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - 1
      - ``pclk``
      - 9 ns in
-     - APB3 enable, high in the access phase.
+     - APB3 enable, high in the access phase. Not read, since the bridge
+       tracks the transfer from ``apb_psel`` and its own state.
    * - ``apb_pwrite``
      - in
      - 1
@@ -156,7 +157,8 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - 32
      - ``pclk``
      - 9 ns in
-     - Write data.
+     - Write data. Bits 31:16 are not read, since no writable field is wider
+       than 16 bits.
    * - ``apb_prdata``
      - out
      - 32
@@ -187,7 +189,7 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - in
      - 1
      - async
-     - 7.0 ns to ``u_mbist_sync``
+     - 3.5 ns to ``u_mbist_sync``
      - Requests the BIST mode while high.
    * - ``mbist_done``
      - out
@@ -201,7 +203,8 @@ clocks. Every input is driven by ``sg13g2_buf_4`` and every output loads 15 fF.
      - 1
      - ``clk``
      - 3.5 ns out
-     - Some macro failed in the last BIST run. Registered.
+     - Some macro failed in the current or last BIST run (the OR of the fail
+       bits). Registered. It can rise during a run, before ``mbist_done``.
    * - ``scan_in_N``, ``scan_out_N``
      - in, out
      - 1 each
@@ -384,10 +387,12 @@ Here p runs from 0 to 11 and k from 0 to 7.
 - Bits outside a register's fields read zero and are ignored on a write. The
   signed fields read back as written, without sign extension.
 - The counters are 32 bits, wrap, and are cleared only by the main reset.
+  ``WINDOW_DROPS`` counts at the end of the cycle after the insert read, and
+  ``MERGES`` and ``OVERFLOWS`` at the end of the cycle after the insert write, so
+  counter reads are exact once traffic is idle.
 - A write takes effect from the cycle after the main side performs it. A read
   returns the value in the cycle the main side performs it, before that cycle's
-  update. A window read is issued to the bank in that cycle, and its data is the
-  word as it stood then.
+  update. A window read is issued to the bank in that cycle.
 - A write of 1 to a ``HIST_CTRL`` or ``FLAGS`` bit acts once. A 0 does nothing.
 - After the main reset every ``INPUT_MASK`` is zero, so every record is refused
   for no route until software routes the ports. ``MATCH`` at zero matches every
@@ -458,9 +463,10 @@ behind it.
        never meets one and returns exact data. A read after the release may meet
        a swap or a logger write on that bank. It completes OKAY with data that is
        not specified.
-   * - A window read or ``HIST_CTRL`` write while BIST owns the macros.
-     - The read completes OKAY with data that is not specified. The write has no
-       effect, since the history is held cleared.
+   * - A window read while BIST owns the macros (BIST mode or BIST engine
+       active), or a ``HIST_CTRL`` write in the BIST mode.
+     - The read issues no bank read and completes OKAY with zero data. The write
+       has no effect, since the history is held cleared.
    * - An APB access against a counter update in the same cycle.
      - A read returns the value before the update. The update is never lost.
    * - A W1C write against a flag set in the same cycle.
@@ -489,8 +495,8 @@ behind it.
      - The transfer completes OKAY and is performed normally. ``NOW`` read after
        the sync shows the restarted count.
    * - ``ev_sync`` against event handshakes.
-     - Records taken in the ``ev_sync`` cycle and the next are discarded and
-       counted nowhere.
+     - Records taken in the cycle before ``ev_sync``, in the ``ev_sync`` cycle
+       and in the next are discarded and counted nowhere.
    * - ``ev_sync`` against triggers due around it.
      - A trigger due in the ``ev_sync`` cycle or the next fires. None fires
        after that until new events are scheduled.

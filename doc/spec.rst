@@ -38,10 +38,12 @@ command on the macro pins during *t*, and the macro takes it at the edge that
 ends *t*.
 
 The timebase also drives ``hold``. It is high in every cycle in which the
-calendar sweep, the BIST mode or the BIST engine is active. While ``hold`` is
-high the columns grant nothing, and the outputs make no functional SRAM access
-and keep their fire registers cleared. ``ev_ready`` and ``trig_valid`` are low in
-every cycle that follows a cycle with ``hold`` high.
+calendar sweep, the BIST mode or the BIST engine is active, and in the one cycle
+between the end of BIST and the sweep that follows it. While ``hold`` is high the
+columns grant nothing and the outputs issue no functional SRAM command.
+``ev_ready`` and ``trig_valid`` are low in every cycle that follows a cycle with
+``hold`` high. The ports keep judging and staging the records that they already
+hold, and a grant that returns during ``hold`` still clears its pending bit.
 
 
 Units
@@ -107,8 +109,8 @@ register groups that load rarely (configuration registers, FIFO entries and the
 fire registers).
 
 The sizing parameter is ``STAGE_DEPTH``, the depth of each port's staging FIFO,
-legal from 1 to 3. The outputs limit the throughput, so the depth changes area
-only. The credit rule below is what makes this true.
+legal from 1 to 3 and set to 1 in the RTL. The outputs limit the throughput, so
+the depth changes area only. The credit rule below is what makes this true.
 
 
 Data path
@@ -204,14 +206,16 @@ Staging and credits
 - The port's credit count is the number of records in R1, R2, R3 and the FIFO,
   at most ``STAGE_DEPTH + 3``. ``ev_ready`` is a register. Outside the main
   reset it is high in a cycle exactly when ``hold`` was low in the cycle before
-  and the count in that cycle is below ``STAGE_DEPTH + 3``. It never depends on
-  ``ev_valid``.
+  and the count left at the end of that cycle is below ``STAGE_DEPTH + 3``. It
+  never depends on ``ev_valid``.
 - A handshake never finds R1 holding a record that does not advance in that
-  cycle, and no accepted record is lost in staging. The testbench asserts both.
+  cycle, and no accepted record is lost in staging. The assertion
+  ``staging_keeps_record`` in ``tmx_port`` checks the first, and the testbench's
+  prediction of every trigger checks the second.
 - One credit comes back every two slots. A record taken in c1 that does not
-  wait pops at the end of c8, and its credit serves a handshake in c9. At ``STAGE_DEPTH`` 1 a port still
-  has four credits, which is more than the one record per slot that its columns
-  can take.
+  wait pops at the end of c8, and its credit serves a handshake in c9. At
+  ``STAGE_DEPTH`` 1 a port still has four credits, which is more than the one
+  record per slot that its columns can take.
 
 Crossbar
 --------
@@ -342,7 +346,8 @@ The guard judges each insert in the cycle of its insert read (c9), with ``n``
 the full number of the slot firing in that cycle. It takes the insert when the
 signed 24-bit difference ``S - n`` is from 2 to 255. Any other insert is dropped
 and adds one to ``WINDOW_DROPS[k]``, and the calendar is not written in that
-slot.
+slot. An insert that ``hold`` cuts off before its write is dropped without being
+counted, so ``WINDOW_DROPS`` counts only inserts judged with ``hold`` low.
 
 An insert into slot ``n + 1`` would be missed by the prefetch and erased by the
 clear, which is why the window starts at ``n + 2``. Full slot numbers with a
@@ -356,8 +361,7 @@ Calendar
 ========
 
 Each output makes exactly these SRAM accesses in every slot while ``hold`` is
-low, with ``n`` the slot firing now. The testbench asserts that no other command
-reaches a calendar.
+low, with ``n`` the slot firing now.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +372,7 @@ reaches a calendar.
      - when
    * - 0
      - insert read of word ``S[7:0]``
-     - when the output held a record in c8 in the cycle before
+     - when a record was in c8 in the cycle before, with ``hold`` low
    * - 1
      - prefetch read of word ``(n + 1)[7:0]``
      - always
@@ -378,6 +382,13 @@ reaches a calendar.
    * - 3
      - clear write of zero to word ``(n + 1)[7:0]``
      - always
+
+Each command is decided in the cycle before and registered at the macro pins.
+The assertion ``phase_table`` in ``tmx_output`` checks the table in every cycle
+that follows a cycle with ``hold`` low, except the flush cycle after ``ev_sync``.
+There the phase restarts at 0 while the pins still carry the command decided for
+the old phase, which can be a clear write. The sweep that follows rewrites that
+word.
 
 The insert read of slot ``s`` always sees the insert write of slot ``s - 1``, so
 consecutive inserts into one word need no bypass. The window keeps inserts away
@@ -442,11 +453,11 @@ cycle ``(time + DESKEW[p] + OFFSET[k]) >> 6`` with fine step
 merged away or overflows.
 
 Each fired trigger adds one to ``SENT[k]`` and is passed to the history as a
-release. The receivers' own trigger counts can be checked against ``SENT``, in
-the way the trigger manager of *Readout Control Unit of the Front End
-Electronics for the ALICE Time Projection Chamber* (section III.C) compares the
-number of triggers received by the control unit with that received by the
-front-end chips.
+release in the next cycle. The receivers' own trigger counts can be checked
+against ``SENT``, in the way the trigger manager of *Readout Control Unit of the
+Front End Electronics for the ALICE Time Projection Chamber* (section III.C)
+compares the number of triggers received by the control unit with that received
+by the front-end chips.
 
 
 History
@@ -500,10 +511,11 @@ released flag for D (set after reset) and a pending swap request.
   unreleased.
 - Software reads D through the 2 KB window and then releases it by a register
   write. Words of D at and above its drain count hold old data.
-- While BIST owns the macros (BIST mode or the BIST engine active) the history is
-  held cleared. The fill and drain counts are zero, D is released and no swap is
-  pending. Releases in that time are missed. The banks still hold March data
-  afterwards, but no record of it is presented, because both counts are zero.
+- In every cycle of the BIST mode the history is held cleared. The fill and drain
+  counts are zero, D is released and no swap is pending. Releases in that time
+  are missed and ``HIST_CTRL`` writes have no effect. The banks still hold March
+  data afterwards, but no record of it is presented, because both counts are
+  zero.
 - ``ev_sync`` does not touch the history.
 
 
@@ -516,9 +528,12 @@ four-phase request/acknowledge handshake.
 
 1. The bridge takes the transfer's address, direction and write data into flops
    without reset and raises its request.
-2. The request crosses through a ``tmx_sync``. The main side performs the access
-   in one cycle (a window read takes the bank's two-cycle read latency), takes
-   the read data into flops without reset and raises its acknowledge.
+2. The request crosses through a ``tmx_sync``. In the cycle in which the main
+   side sees it, the main side takes the held address, direction and data into
+   its own flops, and it performs the access in the next cycle. A window read
+   waits three more cycles for the bank (pin register, macro and read register).
+   The main side takes the read data into flops without reset and raises its
+   acknowledge.
 3. The acknowledge crosses through a ``tmx_sync``. The bridge completes the
    transfer with ``apb_pready`` for one cycle and the held read data, and drops
    its request.
@@ -556,9 +571,11 @@ Main reset alone
   reset asserts. The vector stages have no reset and keep passing ``vec_in`` to
   ``vec_out``.
 - In the first cycle after the internal reset is released ``now`` is 0. The
-  calendar sweep writes word i of all eight calendars to zero in the cycle with
-  ``now = i``, for i from 0 to 255. ``ev_ready`` can first be high in the cycle
-  with ``now = 257``.
+  calendar sweep runs in the cycles with ``now`` from 0 to 255. Because the pins
+  are registered, word i of all eight calendars is written to zero in the cycle
+  with ``now = i + 1``, so the last write falls in the first cycle with ``hold``
+  low, before any functional command can reach the pins. ``ev_ready`` can first
+  be high in the cycle with ``now = 257``.
 - In the ``pclk`` domain the bridge ignores the acknowledge from the moment it
   sees the main-reset indicator. The table below gives the outcome of each
   transfer.
@@ -619,14 +636,15 @@ Event synchronization
 ``ev_sync`` is meant for site start-up. When it is high in the cycle with
 ``now = X``, the next cycle has ``now = 0`` and a registered flush pulse. The
 flush clears every port's stages, FIFO, request, grant return, credits and last
-accepted time, every column's grant and record and round-robin pointer, and every
-output's input stages and fire registers. The sweep then runs in the cycles with
-``now`` from 0 to 255, as after a reset, and ``ev_ready`` can first be high at
-``now = 257``.
+accepted time, and restarts every column's round robin at port 0. ``hold`` is
+high from the flush cycle, so a record already past its column never reaches a
+calendar. The sweep then runs in the cycles with ``now`` from 0 to 255, as after
+a reset, and ``ev_ready`` can first be high at ``now = 257``.
 
-- Handshakes completed in the cycle of ``ev_sync`` and in the one after are
-  discarded and counted nowhere. ``ev_ready`` can be high in those two cycles and
-  is low from the next.
+- Records taken in the cycle before ``ev_sync``, in the ``ev_sync`` cycle and in
+  the flush cycle are discarded and counted nowhere, and so is any older record
+  still in R1 or R2 in the flush cycle. ``ev_ready`` can be high in the last two
+  of those cycles and is low from the next.
 - A record judged in the ``ev_sync`` cycle is counted and then discarded. No
   record is judged in the flush cycle.
 - A trigger due in the ``ev_sync`` cycle fires. One due in the next cycle by the
@@ -656,8 +674,9 @@ When the BIST mode rises in cycle M:
   window guard judges them as usual. A record granted at its column but not yet
   written when ``hold`` rises is lost without being counted. Calendar contents
   are lost. Traffic is meant to stop before BIST.
-- The previous results are cleared. From M + 2 ``A_BIST_EN`` is high on all ten
-  macros, and after one idle cycle March C- runs, one operation a cycle.
+- The previous results are cleared. From M + 4 ``A_BIST_EN`` is high on all ten
+  macros, because a sweep write can still be on the pins in M + 1. After one idle
+  cycle March C- runs, one operation a cycle.
 
 The run applies ``up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0)``
 with two backgrounds, solid first and then checkerboard, 5,120 operations in all.
@@ -679,16 +698,18 @@ The BIST address, data and commands come from one register each and fan out to
 all ten macros, with the bit masks at all ones. Each macro's ``A_DOUT`` is
 compared with the expected word in a register beside that macro, and a mismatch
 sets the macro's sticky fail bit (bit i of the fail mask, calendars 0 to 7, then
-history banks 0 and 1). ``mbist_done`` rises after the last compare, within 5,200
-cycles of M, and stays high. ``mbist_fail`` is the OR of the fail bits. Both are
-registered.
+history banks 0 and 1). ``mbist_done`` is registered. It rises after the last
+compare, within 5,200 cycles of M, and stays high. ``mbist_fail`` is the
+registered OR of the fail bits at all times, so it can rise during the run,
+before ``mbist_done``.
 
-When the BIST mode falls, ``A_BIST_EN`` falls in the next cycle, one idle cycle
-follows, and the sweep then runs its 256 cycles with ``hold`` still high, because
-March C- leaves its last background in every word. ``ev_ready`` can rise after
-that. If the BIST mode falls before the run ends, the run stops, ``mbist_done``
-stays low and the fail bits keep what was found. The results are kept until the
-next BIST run or the main reset. If ``mbist_en`` is high when the main reset is
+When the BIST mode falls, ``A_BIST_EN`` falls two cycles later and the BIST
+engine goes idle one cycle after that. The sweep starts in the next cycle and
+runs its 256 cycles with ``hold`` still high, because March C- leaves its last
+background in every word. ``ev_ready`` can rise after that. If the BIST mode
+falls before the run ends, the run stops, ``mbist_done`` stays low and the fail
+bits keep what was found. The results are kept until the next BIST run or the
+main reset. If ``mbist_en`` is high when the main reset is
 released, BIST starts once the mode has passed the synchronizer.
 
 
@@ -725,11 +746,11 @@ Clocks and modes
   runs through a ``tmx_sync`` or into a held data flop, and is bounded by a
   maximum delay of 7.0 ns with its hold check removed, each with its reason in
   the SDC.
-- The case value of ``scan_en`` is set at its port. The case value of the BIST
-  mode is set at the output of ``u_mbist_sync``, so that ``mbist_en`` stays timed
-  in every mode as an asynchronous input bounded by 7.0 ns to the synchronizer.
-  ``rst_n`` and ``presetn`` reach only reset synchronizers and are bounded the
-  same way by one period of the synchronizer's clock.
+- The case value of ``scan_en`` is set at its port. ``mbist_en``, ``rst_n`` and
+  ``presetn`` reach only synchronizers. Each is timed in every mode with a zero
+  input delay on its synchronizer's clock and a maximum delay of 3.5 ns, half a
+  main clock period, so that the synchronizer keeps its whole resolution time.
+  Their hold checks are removed.
 - Scan chains are per clock domain with no mixing. The reset synchronizers stay
   out of them, and no chain ends on a synchronizer's first stage. The flow adds
   ``scan_in_N`` and ``scan_out_N``.
@@ -748,8 +769,7 @@ synthesized cell area with scan flops plus the ten macros fills 52% of the core.
   63.5 um2 (``sg13g2_sdfrbpq_1``), 0.67 mm2, and about 22,000 other cells at
   about 10 um2 add 0.22 mm2.
 - The core is then (0.9 + 0.93) / 0.52 = 3.5 mm2, about 2,300 by 1,530 um. The
-  first synthesis fixes the cell area, and the outline and die size are recorded
-  in the README from that run.
+  first synthesis fixes the cell area, and with it the outline and die size.
 
 .. code-block:: text
 
@@ -862,7 +882,7 @@ and each vector bit toggles every second cycle. The run prints
 ``FIGURE triggers_per_kcycle N``, fired triggers per 1,000 cycles over whole slots
 in steady state, which must reach 2,000, one insert per output per slot. The peak
 power, the IR drop and the worst segment come from the sign-off run on that
-activity and are recorded in the README.
+activity. None of them has been measured yet.
 
 
 Timing budgets
@@ -913,8 +933,9 @@ ports and registers*.
   cycle.
 - The two vector stages are one full cycle apart, across about 1,500 um.
 
-The slack of each of these at the slow and fast corners is set by placement and
-routing and recorded in the README and the run records.
+The distances and the hold cell count above are planned figures. The slack of
+each path at the slow and fast corners comes from placement and routing, and none
+has been recorded yet.
 
 
 Sizes
@@ -924,5 +945,8 @@ Sizes
   ``STAGE_DEPTH`` 2, 600 per output with its column, 288 in the vector stages and
   about 700 in the rest, which sums to 10,588.
 - About 22,000 other cells, near 32,000 instances in all before hold repair.
-- ``STAGE_DEPTH`` is planned at 2, legal from 1 to 3, and is set by the first
-  synthesis. The measured cell count is recorded in the README after synthesis.
+- ``STAGE_DEPTH`` was planned at 2. The RTL sets it to 1, which takes one FIFO
+  entry (a 48-bit record and an 8-bit pending mask) per port off the estimate
+  above.
+
+These counts are estimates. The measured counts come from synthesis.

@@ -36,14 +36,18 @@ the APB crossing, both resets, memory BIST and the vector bus. A register write
 in a case is applied 16 cycles after the cycle the case gives, which matters only
 inside the quiet window that the case leaves around it.
 
-Where the specification leaves a timing detail free, the model takes one value
-and keeps it at the top of the file with the constants it depends on. These are
-the choices:
+The model fixes a few timing details at the top of the file with the constants
+they depend on. These are the choices:
 
 - the request register loads the next head in the cycle of the pop, one cycle
   before the latest that the specification allows,
 - records in a port neither move nor are judged while ``hold`` is high,
 - a swap request first becomes pending, so the swap follows one cycle later.
+
+The RTL takes the other value in the first two. It loads the next head one cycle
+after the pop, and its ports keep moving and judging records while ``hold`` is
+high. In every case the ports are empty or being flushed whenever ``hold`` is
+high.
 
 ``python3 -m unittest model/test_tmx_model.py`` runs ten tests of the model:
 the least lead in every judge phase, the window edges, a record queued behind
@@ -136,7 +140,19 @@ Runs
 ====
 
 Each run starts from a main reset. The runs together must finish in under 40
-seconds.
+seconds. Every run also checks the two RTL assertions, ``phase_table`` in
+``tmx_output`` and ``staging_keeps_record`` in ``tmx_port``. All eleven runs
+passed under ``signoff run --only bench``.
+
+In every run the testbench checks each port's ``ev_ready`` in every cycle in
+which the port must be held. These are the cycles of the main reset and of the
+sweep after it, the cycles from X + 2 to X + 257 after an ``ev_sync`` in cycle X,
+and the cycles from the one after the BIST mode rises to the first cycle after
+the sweep that follows BIST. The testbench counts the BIST mode as rising two
+cycles after ``mbist_en`` and holds the ports for 260 cycles after it falls. A
+port found ready there fails the run with its number and the cycle. The
+``depth_pattern`` and ``mbist`` runs offer a record on every port through these
+intervals, so the cycle in which ``hold`` rises also sees a handshake.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +170,20 @@ seconds.
    * - ``+test=depth_pattern``
      - Port p to output p mod 8, every port offering in every cycle, so the
        shared ports see ``ev_ready`` low. Prints
-       ``FIGURE pattern_triggers_per_kcycle``, which must reach 2,000.
+       ``FIGURE pattern_triggers_per_kcycle``, which must reach 2,000. It ends
+       with an ``ev_sync`` while every port offers an unrouted record in every
+       cycle. Each port must take its last record in the flush cycle and its
+       next at ``now = 257``. ``REFUSED`` must count exactly the records taken
+       at least two cycles before the sync cycle or after the sweep, and no
+       trigger may fire.
    * - ``+test=mbist``
      - BIST from the main reset, ``STATUS`` during and after it, ``mbist_done``
        and ``mbist_fail``, ports held not ready, the sweep after ``mbist_en``
-       falls.
+       falls, and a run cut short, which leaves ``mbist_done`` low. Every port
+       offers an unrouted record in every cycle of the run. Each port must take
+       its last record in the cycle in which the BIST mode rises and its next in
+       the first cycle after the sweep, and ``REFUSED`` must count every record
+       taken.
    * - ``+test=bist_then_traffic``
      - Traffic, BIST with no reset around it, the history cleared, then traffic
        over a whole calendar revolution that fires only the scheduled triggers,
@@ -168,8 +193,9 @@ seconds.
        write, the outcome of each transfer, and an access in the first cycle
        after the reset ends.
    * - ``+test=reset_apb``
-     - The APB reset alone during traffic and during a write, and an access in
-       the first cycle after it ends.
+     - The APB reset alone during traffic, at points across a read and a write
+       and for a long time with a transfer held, and an access in the first cycle
+       after each reset ends.
    * - ``+test=lead``
      - Case ``lead``, below.
    * - ``+test=sync``
@@ -206,9 +232,9 @@ triggers.
   stated lead plus one slot. B's judge falls in each of the four phases in turn.
   Both fire on time at every depth.
 - All twelve ports send one event for output 0 in cycle 1,100, 30 to 52 cycles
-  ahead of the judge and two cycles apart. The column serves them in twelve slots, the first
-  nine fire, and the last three reach their insert read too late. They are
-  dropped, counted in ``WINDOW_DROPS[0]`` and never fire.
+  ahead of the judge and two cycles apart. The column serves them in twelve
+  slots, the first nine fire, and the last three reach their insert read too
+  late. They are dropped, counted in ``WINDOW_DROPS[0]`` and never fire.
 
 sync
 ----
@@ -242,18 +268,24 @@ merge
 -----
 
 ``LEAD`` is 4 and ``HORIZON`` 1,500, and every port reaches output 0. The run
-ends at cycle 1,583 with 14 events and 7 triggers.
+ends at cycle 1,583 with 15 events and 7 triggers.
 
 - Into entry 0: a second event for the same cycle with a smaller fine step wins
-  with its own code, and the trigger carries the merged flag.
+  with its own code, and its history record carries the merged bit. A third
+  event with the same fine step, but another code, sequence number and port,
+  then merges and changes nothing else.
 - Into entry 1: with entry 0 taken for another cycle, a later fine step and then
-  an equal one merge into entry 1, which keeps its own fine step and code.
+  an equal one with another code, sequence number and port merge into entry 1,
+  which keeps its own fields.
+- The trigger codes and history records show which entry was kept in both
+  entries, so a merge that lets an equal fine step take the new fields changes
+  the expectation.
 - Overflow: with both entries taken, an event for a third cycle in the slot
   counts in ``OVERFLOWS`` and never fires. An event for an occupied cycle still
   merges into a full word.
 - Window edges, with the column idle: targets in slot n + 1 and n + 256 are
   dropped and counted, those in n + 2 and n + 255 fire.
-- ``MERGES[0]`` ends at 4, ``OVERFLOWS[0]`` at 1 and ``WINDOW_DROPS[0]`` at 2.
+- ``MERGES[0]`` ends at 5, ``OVERFLOWS[0]`` at 1 and ``WINDOW_DROPS[0]`` at 2.
 
 history
 -------
@@ -325,7 +357,9 @@ cycles apart, so no insert is dropped, merged or overflows.
 
 Every output takes one insert per slot, so 2,000 is the ceiling. The unit test
 of throughput repeats the first two patterns over a shorter window at each
-depth.
+depth. On the RTL, ``make bench-depths`` builds the testbench at ``STAGE_DEPTH``
+1, 2 and 3, and ``+test=workload`` and ``+test=depth_pattern`` each printed
+2,000 at every depth.
 
 
 Known gaps

@@ -1,6 +1,6 @@
 // Trigger matrix top level, wiring only.
 module dornie_tmx #(
-  parameter int STAGE_DEPTH = 2
+  parameter int STAGE_DEPTH = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

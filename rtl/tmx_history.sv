@@ -1,16 +1,16 @@
-// Release logger over two history banks, one filling while the other drains.
+// Release logger with two history banks, filled and drained in turn.
 module tmx_history (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic [7:0]   rel_valid,
-  input  logic [447:0] rel_record,
+  input  logic [447:0] rel_record,      // output k at [k*56 +: 56]
   input  logic         swap_request,
   input  logic         release_request,
   input  logic         read_valid,
   input  logic [7:0]   read_addr,
-  output logic [63:0]  read_data,
+  output logic [63:0]  read_data,       // valid three cycles after read_valid
   output logic [8:0]   fill_count,
   output logic [8:0]   drain_count,
   output logic         drain_released,
@@ -34,7 +34,7 @@ module tmx_history (
   localparam int OUTPUTS = 8;
   localparam int RECORD_BITS = 56;
 
-
+  // ROTATING PRIORITY
   logic [2:0] pointer;
   logic       offered;
   logic       full;
@@ -66,11 +66,12 @@ module tmx_history (
   assign swap = !mbist_mode && (full || swap_pending) && drain_released;
   assign taken = offered && !blocked;
 
-
-
+  // BANK STATE
+  // A swap request or release written in a swap cycle is absorbed by that swap.
+  // The pointer starts at output 7, so output 0 comes first after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
+      pointer <= 3'd7;
       filling_bank <= 1'b0;
       fill_count <= '0;
       drain_count <= '0;
@@ -103,15 +104,16 @@ module tmx_history (
     end
   end
 
-
+  // MISSED COUNT
   logic       missed_clk;
   logic [3:0] missed_now;
 
   assign missed_now = offered_count - 4'(taken);
 
+  // The gate also opens during reset, so the count clears from any start state.
   tmx_clock_gate u_missed_gate (
     .clk        (clk),
-    .enable     (missed_now != 4'd0),
+    .enable     (missed_now != 4'd0 || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (missed_clk)
   );
@@ -124,7 +126,7 @@ module tmx_history (
     end
   end
 
-
+  // WRITE SIDE
   logic       write_bank;
   logic [7:0] write_addr;
 
@@ -148,9 +150,9 @@ module tmx_history (
   assign bank0_din = {8'd0, record};
   assign bank1_din = {8'd0, record};
 
-
-
-
+  // READ SIDE
+  // A logger write wins the pins over a window read of the same bank. That
+  // meeting needs a swap, so it only hits a draining bank already released.
   logic read_bank;
   logic read_to_0;
   logic read_to_1;
@@ -163,7 +165,7 @@ module tmx_history (
   assign read_to_0 = read_valid && read_bank == 1'b0 && !write_to_0;
   assign read_to_1 = read_valid && read_bank == 1'b1 && !write_to_1;
 
-
+  // BANK PINS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank0_men <= 1'b0;
@@ -186,7 +188,7 @@ module tmx_history (
     end
   end
 
-
+  // READ REGISTERS
   logic       read_issued;
   logic       read_returning;
   logic       bank_issued;

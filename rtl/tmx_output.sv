@@ -153,6 +153,17 @@ module tmx_output #(
     end
   end
 
+  // PHASE TABLE CHECK
+  // Each slot the calendar takes an insert read or nothing in phase 0, the prefetch read of slot n+1 in phase 1,
+  // an insert write or nothing in phase 2 and the clear write of slot n+1 in phase 3. The phase jumps to 0
+  // in the flush cycle after ev_sync, so that cycle is left out.
+  phase_table: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(active && !sweep_busy) && !flush |->
+      (phase == 2'd0 && !sram_wen && sram_men == sram_ren)
+      || (phase == 2'd1 && sram_men && sram_ren && !sram_wen && sram_addr == slot_after)
+      || (phase == 2'd2 && !sram_ren && sram_men == sram_wen)
+      || (phase == 2'd3 && sram_men && sram_wen && !sram_ren && sram_addr == slot_after && sram_din == '0));
+
   // WINDOW GUARD
   logic [23:0] distance;
   logic        in_window;

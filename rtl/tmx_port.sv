@@ -92,6 +92,9 @@ module tmx_port #(
   assign push           = judged_leave & judged_accept;
   assign refused_exit   = judged_leave & ~judged_accept;
 
+  // An accepted transfer always finds the input register empty or moving on, so no record is overwritten.
+  staging_keeps_record: assert property (@(posedge clk) disable iff (!rst_n) transfer |-> !input_valid || input_leave);
+
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,7 +224,7 @@ module tmx_port #(
     judged_targets <= targets;
   end
 
-  // VERDICT REGISTERS
+  // ACCEPT AND REFUSE CLOCKS
   logic record_accepted;
   logic record_refused;
   logic accepted_clock;
@@ -230,17 +233,18 @@ module tmx_port #(
   assign record_accepted = judge & accept;
   assign record_refused  = judge & ~accept;
 
-  // The last accepted time shares the accept counter's gated clock.
+  // The counter gates also open during reset, so the counters clear from any start state in simulation
+  // even when the synchronized reset never falls. The last accepted time shares the accept counter's clock.
   tmx_clock_gate u_accepted_gate (
     .clk         (clk),
-    .enable      (record_accepted),
+    .enable      (record_accepted | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (accepted_clock)
   );
 
   tmx_clock_gate u_refused_gate (
     .clk         (clk),
-    .enable      (record_refused),
+    .enable      (record_refused | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (refused_clock)
   );
