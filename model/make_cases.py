@@ -281,7 +281,7 @@ def sync_case(depth):
 # MERGE
 
 def merge_case(depth):
-    case = Case("merge", "merge into either entry, earlier fine wins, overflow, window edges")
+    case = Case("merge", "merge into either entry, earlier fine wins, equal fine keeps the entry, overflow, window edges")
     case.write(LEAD, 4)
     case.write(HORIZON, 1500)
     case.write(input_mask(0), 0xFFF)
@@ -301,9 +301,11 @@ def merge_case(depth):
         (7, third_slot + 1, 2, 0x32),
         (8, third_slot + 2, 3, 0x33),
         (9, third_slot + 3, 0, 0x34),
+        (11, first_slot + 1, 10, 0x13),
     ]
+    planned = {}
     for i, (port, time_cycle, fine, code) in enumerate(plan):
-        case.event(start + 8 * i, port, time_cycle, fine, code)
+        planned[code] = case.event(start + 8 * i, port, time_cycle, fine, code)
 
     # window edges, one port, column idle
     edges = []
@@ -323,10 +325,19 @@ def merge_case(depth):
     assert fired_at(expected, second_slot + 2, 0, 30, 0x22)
     assert fired_at(expected, third_slot + 1, 0, 2, 0x32)
     assert fired_at(expected, third_slot + 3, 0, 0, 0x34)
-    assert not any(t[3] in (0x11, 0x23, 0x24, 0x31, 0x33) for t in expected["triggers"])
+    assert not any(t[3] in (0x11, 0x13, 0x23, 0x24, 0x31, 0x33) for t in expected["triggers"])
     for event, time_cycle, expect_fire in edges:
         assert fired_at(expected, time_cycle, 0, 9, event["code"]) == expect_fire, event
-    assert register(expected, merges(0)) == 4
+
+    # an equal fine step keeps the entry's own code, sequence number and port, in both entries
+    logged = {word >> 32 & 0xFF: word for _, word in expected["window"]}
+    for kept, offered in ((0x12, 0x13), (0x22, 0x24)):
+        assert planned[kept]["time"] & 63 == planned[offered]["time"] & 63
+        assert planned[kept]["seq"] != planned[offered]["seq"] and planned[kept]["port"] != planned[offered]["port"]
+        word = logged[kept]
+        assert (word >> 40 & 0xFF, word >> 48 & 0xF, word >> 55 & 1) == (planned[kept]["seq"], planned[kept]["port"], 1)
+        assert offered not in logged
+    assert register(expected, merges(0)) == 5
     assert register(expected, overflows(0)) == 1
     assert register(expected, window_drops(0)) == 2
     assert len(expected["triggers"]) == 7

@@ -63,12 +63,16 @@ class MergeTest(unittest.TestCase):
         self.assertEqual(outcome, "merge")
         entry = model.unpack_entry(word & 0xFFFFFFFF)
         self.assertEqual((entry["fine"], entry["code"], entry["port"], entry["merged"]), (10, 0x12, 1, 1))
+        word, outcome = model.merge_entry(word, 1, 10, 0x13, 7, 5)
+        self.assertEqual(outcome, "merge")
+        entry = model.unpack_entry(word & 0xFFFFFFFF)
+        self.assertEqual((entry["fine"], entry["code"], entry["seq"], entry["port"]), (10, 0x12, 2, 1))
 
         word, _ = model.merge_entry(word, 2, 30, 0x21, 3, 2)
         word, outcome = model.merge_entry(word, 2, 30, 0x22, 4, 3)
         self.assertEqual(outcome, "merge")
         entry = model.unpack_entry(word >> 32)
-        self.assertEqual((entry["fine"], entry["code"], entry["merged"]), (30, 0x21, 1))
+        self.assertEqual((entry["fine"], entry["code"], entry["seq"], entry["port"], entry["merged"]), (30, 0x21, 3, 2, 1))
 
         full, outcome = model.merge_entry(word, 3, 0, 0x31, 5, 4)
         self.assertEqual((full, outcome), (word, "overflow"))

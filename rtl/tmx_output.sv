@@ -165,13 +165,26 @@ module tmx_output #(
       || (phase == 2'd3 && sram_men && sram_wen && !sram_ren && sram_addr == slot_after && sram_din == '0));
 
   // WINDOW GUARD
+  // The guard compares against a registered copy of the slot number, which keeps the wire from the timebase
+  // out of the judge. In the insert-read cycle (phase 0) the copy holds n - 1, so the distance below is one
+  // more than the true one and the window n+2 to n+255 becomes 3 to 256. The copy is stale only in the flush
+  // cycle, where hold stops every judge.
+  logic [23:0] slot_before;
   logic [23:0] distance;
   logic        in_window;
   logic        judge;
   logic        window_dropped;
 
-  assign distance = insert_slot - slot;
-  assign in_window = distance[23:8] == 16'd0 && distance[7:0] > 8'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_before <= '0;
+    end else begin
+      slot_before <= slot;
+    end
+  end
+
+  assign distance = insert_slot - slot_before;
+  assign in_window = distance[23:9] == 15'd0 && (distance[8] ? distance[7:0] == 8'd0 : distance[7:0] > 8'd2);
   assign judge = insert_reading && active;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -165,14 +165,27 @@ module tmx_port #(
   logic [7:0]  targets;
   logic [3:0]  reason;
 
+  // A registered copy of the timebase keeps the wire from the timebase out of the judge. The copy lags now
+  // by one cycle, so the cycle difference below is one more than the true one and the bounds move by one.
+  // No record is judged in the flush cycle, the one cycle where the copy is not now - 1.
+  logic [25:0] now_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_before <= '0;
+    end else begin
+      now_before <= now;
+    end
+  end
+
   assign candidate_time    = deskewed_record[47:16];
   assign candidate_code    = deskewed_record[15:8];
-  assign cycle_difference  = candidate_time[31:6] - now;
+  assign cycle_difference  = candidate_time[31:6] - now_before;
   assign last_difference   = candidate_time - last_time;
-  assign expiry_difference = {now, 6'd0} - last_time;
+  assign expiry_difference = {now_before + 26'd1, 6'd0} - last_time;
 
-  assign is_late      = $signed(cycle_difference) < $signed({10'd0, cfg_lead});
-  assign is_beyond    = $signed(cycle_difference) > $signed({10'd0, cfg_horizon});
+  assign is_late      = $signed(cycle_difference) <= $signed({10'd0, cfg_lead});
+  assign is_beyond    = $signed(cycle_difference) > $signed({10'd0, cfg_horizon} + 26'd1);
   assign is_dead      = last_valid & ($signed(last_difference) < $signed({16'd0, cfg_dead}));
   assign last_expired = $signed(expiry_difference) >= $signed({16'd0, cfg_dead});
 

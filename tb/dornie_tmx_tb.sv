@@ -254,17 +254,35 @@ module dornie_tmx_tb;
   bit sync_request = 0;
   bit sync_driven = 0;
   longint sync_at [$];
-  longint ready_blocked_from = 0;
-  longint ready_blocked_until = 0;
-  bit expect_idle = 0;
+
+  // HELD PORTS
+  // cycles in which ev_ready must be low, each window up to but not including its end
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint reset_held_until = 0;
+  longint sync_held_from = 0;
+  longint sync_held_until = 0;
+  longint bist_held_from = 0;
+  longint bist_held_until = 0;
 
   // now is 0 two cycles after rst_n rises, and ev_ready stays low up to now = 256
   longint released_at = 0;
 
   function automatic void reset_released();
     released_at = cycle;
-    ready_blocked_from = cycle;
-    ready_blocked_until = cycle + 259;
+    reset_held_until = cycle + 259;
+    sync_held_until = 0;
+  endfunction
+
+  function automatic string held_by(longint at);
+    if (rst_n !== 1'b1)
+      return "in the main reset";
+    if (at < reset_held_until)
+      return "in the sweep after the main reset";
+    if (at >= sync_held_from && at < sync_held_until)
+      return "in the flush and sweep after ev_sync";
+    if (at >= bist_held_from && at < bist_held_until)
+      return "while BIST owns the macros or in the sweep after it";
+    return "";
   endfunction
 
   function automatic longint now_of(longint at);
@@ -319,9 +337,13 @@ module dornie_tmx_tb;
   event_t current [PORTS];
   bit presenting [PORTS];
   handshake_t handshakes_seen [$];
-  int handshake_total [PORTS];
+  int taken_total [PORTS];
+  longint taken_last [PORTS];
   int stall_cycles [PORTS];
   bit ports_enabled = 1;
+
+  // every port offers a record in every cycle that no output takes
+  bit offer_everywhere = 0;
 
   // generated records take the next free slot of their output
   bit generator_on = 0;
@@ -380,7 +402,6 @@ module dornie_tmx_tb;
       predicted_accepted[p] = 0;
       predicted_refused[p] = 0;
       predicted_flags[p] = '0;
-      handshake_total[p] = 0;
       stall_cycles[p] = 0;
     end
     for (int k = 0; k < OUTPUTS; k++)
@@ -564,6 +585,18 @@ module dornie_tmx_tb;
     return offered;
   endfunction
 
+  // Code 0x40 matches no output of the standard routing, and nothing is routed after reset.
+  function automatic event_t unrouted_record(int p);
+    event_t record;
+    record.time_value = 32'((now_of(cycle) + 500) * 64);
+    record.code = 8'h40;
+    record.seq = sequence_number[p];
+    sequence_number[p]++;
+    record.earliest = 0;
+    record.kind = KIND_NO_ROUTE;
+    return record;
+  endfunction
+
   // MAIN CLOCK PROCESS
   logic [143:0] vec_history [4];
   int vec_checked = 0;
@@ -577,6 +610,7 @@ module dornie_tmx_tb;
 
   function automatic void tick();
     logic [143:0] vec_seen;
+    string held;
     cycle++;
     if (sync_driven) begin
       now_base = cycle;
@@ -590,10 +624,7 @@ module dornie_tmx_tb;
         fail($sformatf("vec_out %h differs from vec_in of two cycles before %h", vec_seen, vec_history[(cycle - 2) % 4]));
       vec_checked++;
     end
-    if (!rst_n || expect_idle || (cycle >= ready_blocked_from && cycle < ready_blocked_until)) begin
-      if (ev_ready !== '0)
-        fail($sformatf("ev_ready %03h while the ports must be held (now %0d)", ev_ready, now_of(cycle)));
-    end
+    held = held_by(cycle);
     if (!rst_n && (trig_valid !== '0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0))
       fail($sformatf("trig_valid %02h, mbist_done %b, mbist_fail %b during main reset", trig_valid, mbist_done, mbist_fail));
     for (int k = 0; k < OUTPUTS; k++)
@@ -611,8 +642,8 @@ module dornie_tmx_tb;
       sync_request = 0;
       if (sync_at.size() > 0 && sync_at[0] == cycle)
         void'(sync_at.pop_front());
-      ready_blocked_from = cycle + 2;
-      ready_blocked_until = cycle + 258;
+      sync_held_from = cycle + 2;
+      sync_held_until = cycle + 258;
     end
     ev_sync = sync_driven;
 
@@ -622,7 +653,10 @@ module dornie_tmx_tb;
 
     // event ports
     for (int p = 0; p < PORTS; p++) begin
-      if (!presenting[p] && ports_enabled) begin
+      if (!presenting[p] && offer_everywhere) begin
+        current[p] = unrouted_record(p);
+        presenting[p] = 1;
+      end else if (!presenting[p] && ports_enabled) begin
         if (queue_size(p) > 0) begin
           if (queue_front(p).earliest <= cycle) begin
             current[p] = finish_record(p, queue_front(p));
@@ -638,10 +672,15 @@ module dornie_tmx_tb;
       ev_time[p * 32 +: 32] = current[p].time_value;
       ev_code[p * 8 +: 8] = current[p].code;
       ev_seq[p * 8 +: 8] = current[p].seq;
+      if (held != "" && ev_ready[p] !== 1'b0)
+        fail($sformatf("port %0d: ev_ready is %b in cycle %0d%s %s%s", p, ev_ready[p], cycle - ref_base,
+                       now_known ? $sformatf(" (now %0d)", now_of(cycle)) : "", held,
+                       presenting[p] ? ", and the record offered was taken" : ""));
       if (presenting[p]) begin
         if (ev_ready[p] === 1'b1) begin
           handshakes_seen.push_back('{port: p, at: cycle - ref_base});
-          handshake_total[p]++;
+          taken_total[p]++;
+          taken_last[p] = cycle;
           if (predict_on)
             predict(p, current[p], now_of(cycle) + 2);
           presenting[p] = 0;
@@ -670,6 +709,20 @@ module dornie_tmx_tb;
       @(posedge clk);
     #(period_ns / 4.0 + 0.1);
   endtask
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns / 4.0 + 0.1);
+    end
+  endtask
+
+  // every port took its last record in the given cycle
+  function automatic void check_taken_in(longint at, string what);
+    for (int p = 0; p < PORTS; p++)
+      if (taken_last[p] != at)
+        fail($sformatf("port %0d last took a record in cycle %0d, expected %0d, the %s", p, taken_last[p], at, what));
+  endfunction
 
   task automatic wait_ready(int port, int limit, string what);
     int waited = 0;
@@ -784,6 +837,8 @@ module dornie_tmx_tb;
       generated_any[p] = 0;
       generated_last[p] = 0;
       presenting[p] = 0;
+      taken_total[p] = 0;
+      taken_last[p] = -1;
     end
     for (int k = 0; k < OUTPUTS; k++)
       pointer_slot[k] = 0;
@@ -791,6 +846,8 @@ module dornie_tmx_tb;
     #(period_ns * 0.4);
     rst_n = 1'b1;
     reset_released();
+    bist_held_from = with_bist ? cycle : 0;
+    bist_held_until = with_bist ? FOREVER : 0;
     @(posedge pclk);
     #(APB_SKEW);
     presetn = 1'b1;
@@ -851,9 +908,8 @@ module dornie_tmx_tb;
   endtask
 
   // COUNTER CHECKS
-  task automatic check_counters(bit allow_drops, string what);
+  task automatic check_counters(string what);
     int missing [OUTPUTS];
-    logic [31:0] data;
     missing_count(cycle - 2, missing);
     foreach (expected[key])
       if (key / OUTPUTS >= cycle - 2) begin
@@ -865,7 +921,7 @@ module dornie_tmx_tb;
       apb_check(12'h200 + 12'(32 * k) + 12'(OUT_WINDOW_DROPS), 32'(missing[k]), $sformatf("%s WINDOW_DROPS[%0d] (records that did not fire)", what, k));
       apb_check(12'h200 + 12'(32 * k) + 12'(OUT_OVERFLOWS), 32'h0, $sformatf("%s OVERFLOWS[%0d]", what, k));
       apb_check(12'h200 + 12'(32 * k) + 12'(OUT_MERGES), 32'h0, $sformatf("%s MERGES[%0d]", what, k));
-      if (!allow_drops && missing[k] != 0)
+      if (missing[k] != 0)
         fail($sformatf("%s: %0d records for output %0d never fired", what, missing[k], k));
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -1149,7 +1205,7 @@ module dornie_tmx_tb;
     while (!history_done)
       @(posedge pclk);
     report_rate("triggers_per_kcycle");
-    check_counters(1'b0, "workload");
+    check_counters("workload");
     finish_history(fired_total());
     check_register_writes();
     if (vec_checked < 1000)
@@ -1178,7 +1234,7 @@ module dornie_tmx_tb;
     wait_now(start + PATTERN_CYCLES + AHEAD_SLOTS * 4 + 200);
     generator_on = 0;
     report_rate("pattern_triggers_per_kcycle");
-    check_counters(1'b0, "depth pattern");
+    check_counters("depth pattern");
     stalled = 0;
     for (int p = 0; p < PORTS; p++)
       if (p < 4 || p >= 8)
@@ -1186,9 +1242,43 @@ module dornie_tmx_tb;
     if (stalled == 0)
       fail("depth pattern: the shared ports never saw ev_ready low, so the staging was never full");
     check_standard_configuration();
+    sync_with_offers();
   endtask
 
-  logic [31:0] status_word;
+  // ev_sync with every port offering. A record taken two or more cycles before the sync cycle is judged
+  // and counted, later ones are discarded, and every port takes a record again at now = 257.
+  task automatic sync_with_offers();
+    logic [31:0] accepted_before [PORTS];
+    logic [31:0] refused_before [PORTS];
+    longint sync_cycle;
+    int counted [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      apb_read(12'h100 + 12'(16 * p) + 12'(PORT_ACCEPTED), accepted_before[p]);
+      apb_read(12'h100 + 12'(16 * p) + 12'(PORT_REFUSED), refused_before[p]);
+      counted[p] = 0;
+    end
+    predict_on = 0;
+    handshakes_seen.delete();
+    offer_everywhere = 1;
+    wait_cycles(24);
+    synchronize();
+    sync_cycle = now_base - 1;
+    check_taken_in(sync_cycle + 1, "flush cycle after ev_sync");
+    wait_cycle(sync_cycle + 258);
+    check_taken_in(sync_cycle + 258, "cycle with now = 257 after ev_sync");
+    offer_everywhere = 0;
+    wait_cycles(12);
+    foreach (handshakes_seen[n])
+      if (handshakes_seen[n].at <= sync_cycle - 2 || handshakes_seen[n].at >= sync_cycle + 258)
+        counted[handshakes_seen[n].port]++;
+    $display("ev_sync in cycle %0d with every port offering: %0d records taken, %0d of them counted", sync_cycle,
+             handshakes_seen.size(), counted.sum());
+    for (int p = 0; p < PORTS; p++) begin
+      apb_check(12'h100 + 12'(16 * p) + 12'(PORT_ACCEPTED), accepted_before[p], $sformatf("ACCEPTED[%0d] after ev_sync with offers", p));
+      apb_check(12'h100 + 12'(16 * p) + 12'(PORT_REFUSED), refused_before[p] + 32'(counted[p]),
+                $sformatf("REFUSED[%0d] after ev_sync with offers", p));
+    end
+  endtask
 
   // TEST: MBIST
   // done must follow within 5,200 cycles of the BIST mode, which lags its cause by the synchronizers
@@ -1211,31 +1301,51 @@ module dornie_tmx_tb;
       fail($sformatf("%s: mbist_done %b mbist_fail %b", what, mbist_done, mbist_fail));
   endtask
 
+  // The BIST mode rises two cycles after mbist_en, and hold with it, so ev_ready is low from the next cycle.
+  // After the mode falls, hold stays high for three more cycles and the 256-cycle sweep.
   task automatic set_bist(bit value);
     @(posedge clk);
     #(period_ns * 0.55);
     mbist_en = value;
+    if (value) begin
+      bist_held_from = cycle + 3;
+      bist_held_until = FOREVER;
+    end else begin
+      bist_held_until = cycle + 263;
+    end
   endtask
 
-  // the ports stay held through the sweep that follows BIST
+  // with every port offering, each takes its last record in the cycle in which the BIST mode rises
+  task automatic enter_bist(string what, output longint start);
+    set_bist(1'b1);
+    start = cycle;
+    if (offer_everywhere) begin
+      wait_cycle(start + 3);
+      check_taken_in(start + 2, {"cycle in which the BIST mode rose for ", what});
+    end
+  endtask
+
+  // with every port offering, each takes its next record in the first cycle after the sweep that follows BIST
   task automatic leave_bist(string what);
     set_bist(1'b0);
-    drop_ports();
-    wait_cycles(258);
-    expect_idle = 0;
-    wait_ready(0, 200, what);
+    if (!offer_everywhere)
+      drop_ports();
+    wait_cycle(bist_held_until);
+    if (offer_everywhere)
+      check_taken_in(bist_held_until, {"first cycle after the sweep, ", what});
+    else
+      wait_ready(0, 200, what);
   endtask
 
   task automatic test_mbist();
     longint cause;
-    expect_idle = 1;
+    logic [31:0] status_word;
     triggers_checked = 1;
+    offer_everywhere = 1;
     bring_up(1'b1);
     apb_read(REG_STATUS, status_word);
     if (status_word[1] !== 1'b1 || status_word[2] !== 1'b0)
       fail($sformatf("STATUS %h while BIST runs, expected mbist mode 1 and done 0", status_word));
-    for (int p = 0; p < PORTS; p++)
-      queue_push(p, '{time_value: 32'(1000 * 64), code: 8'h80, seq: 8'h00, earliest: 0, kind: KIND_NORMAL});
     wait_bist_done(released_at, 4);
     check_bist_status(1'b1, 1'b1, "after BIST from reset");
     wait_cycles(50);
@@ -1244,23 +1354,27 @@ module dornie_tmx_tb;
     check_bist_status(1'b0, 1'b1, "after mbist_en fell");
 
     // a run cut short clears the old results and leaves done low
-    set_bist(1'b1);
-    wait_cycles(3);
-    expect_idle = 1;
+    enter_bist("a cut BIST run", cause);
     wait_cycles(1500);
     check_bist_status(1'b1, 1'b0, "during a second BIST run");
     leave_bist("a cut BIST run");
     check_bist_status(1'b0, 1'b0, "after a cut BIST run");
 
     // a full run after it
-    set_bist(1'b1);
-    cause = cycle;
-    wait_cycles(3);
-    expect_idle = 1;
+    enter_bist("the third BIST run", cause);
     wait_bist_done(cause, 2);
     check_bist_status(1'b1, 1'b1, "after the third BIST run");
     leave_bist("the third BIST run");
     check_bist_status(1'b0, 1'b1, "after the third BIST run ended");
+
+    // every record taken is judged once, and none is routed
+    offer_everywhere = 0;
+    wait_cycles(40);
+    $display("BIST runs with every port offering: %0d records taken", taken_total.sum());
+    for (int p = 0; p < PORTS; p++) begin
+      apb_check(12'h100 + 12'(16 * p) + 12'(PORT_ACCEPTED), 32'h0, $sformatf("ACCEPTED[%0d] after BIST", p));
+      apb_check(12'h100 + 12'(16 * p) + 12'(PORT_REFUSED), 32'(taken_total[p]), $sformatf("REFUSED[%0d] after BIST", p));
+    end
   endtask
 
   // TEST: BIST THEN TRAFFIC
@@ -1316,7 +1430,7 @@ module dornie_tmx_tb;
     // part of a bank, one record per cycle
     schedule_sparse(now_of(cycle) + 320, 30, 7);
     wait_now(scheduled_fires[$] + 20);
-    check_counters(1'b0, "before BIST");
+    check_counters("before BIST");
     apb_read(REG_HIST_STATUS, status);
     if (status[8:0] != 9'd30 || status[20] != 1'b0)
       fail($sformatf("HIST_STATUS %h before BIST, expected 30 records in bank 0", status));
@@ -1325,7 +1439,6 @@ module dornie_tmx_tb;
     set_bist(1'b1);
     bist_start = cycle;
     wait_cycles(4);
-    expect_idle = 1;
     for (int p = 0; p < PORTS; p += 5)
       queue_push(p, record_for(p, p % OUTPUTS, (now_of(cycle) + 700) * 64, standard_code(p, 1'b0)));
     wait_bist_done(bist_start, 2);
@@ -1343,7 +1456,7 @@ module dornie_tmx_tb;
     wait_now(scheduled_fires[$] + 20);
     if (scheduled_fires[$] - scheduled_fires[0] < 1024)
       plan_error("the traffic after BIST spans less than a calendar revolution");
-    check_counters(1'b0, "after BIST");
+    check_counters("after BIST");
     check_history_exact(40, "history after BIST");
     check_bist_status(1'b0, 1'b1, "at the end");
   endtask
@@ -1359,10 +1472,13 @@ module dornie_tmx_tb;
     end
   endfunction
 
+  // a reset lasts 40 ns, the least the specification allows, plus the given cycles
   task automatic assert_main_reset(real delay, int length);
     #(delay);
     rst_n = 1'b0;
+    #(40.0);
     repeat (length) @(posedge clk);
+    @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
     reset_released();
@@ -1457,7 +1573,7 @@ module dornie_tmx_tb;
     for (int p = 0; p < PORTS; p++)
       if (presenting[p])
         fail($sformatf("port %0d did not take its record after the sweep", p));
-    check_counters(1'b0, "records held across a main reset");
+    check_counters("records held across a main reset");
 
     // transfer length, for the sweep of reset times
     start = $realtime;
@@ -1465,7 +1581,7 @@ module dornie_tmx_tb;
     duration = $realtime - start;
     points = 0;
     for (real delay = 0.0; delay < duration + PCLK_PERIOD; delay += 4.3) begin
-      int length = points % 2 == 0 ? 2 : 9;
+      int length = points % 2 == 0 ? 0 : 7;
       what = $sformatf("write with a main reset %0.1f ns into it", delay);
       apb_write(REG_DEAD, 32'h0000_0123);
       reset_during_transfer(1'b1, REG_LEAD, 32'h0000_1234, delay, length, data, error);
@@ -1499,6 +1615,7 @@ module dornie_tmx_tb;
       @(posedge pclk);
       #(APB_SKEW + 1.7 * n);
       rst_n = 1'b0;
+      #(40.0);
       repeat (1 + 3 * n) @(posedge clk);
       #(period_ns * 0.4);
       rst_n = 1'b1;
@@ -1545,7 +1662,7 @@ module dornie_tmx_tb;
     generator_on = 0;
     if (fired_total() < 100)
       plan_error("too little traffic after the main resets");
-    check_counters(1'b0, "after the main resets");
+    check_counters("after the main resets");
     apb_read(REG_STATUS, status);
     if (status[3:0] != 4'b0000)
       fail($sformatf("STATUS %h after the main resets", status));
@@ -1558,7 +1675,9 @@ module dornie_tmx_tb;
   task automatic assert_apb_reset(real delay, int length);
     #(delay);
     presetn = 1'b0;
+    #(40.0);
     repeat (length) @(posedge pclk);
+    @(posedge pclk);
     #(APB_SKEW);
     presetn = 1'b1;
   endtask
@@ -1596,7 +1715,7 @@ module dornie_tmx_tb;
     points = 0;
     for (real delay = 0.0; delay < duration + PCLK_PERIOD; delay += 4.3) begin
       bit write = points % 2 == 0;
-      int length = points % 3 == 0 ? 1 : 4;
+      int length = points % 3 == 0 ? 0 : 3;
       target = (points / 2) % 3;
       old_value = apb_reset_values[target];
       new_value = old_value ^ (target == 0 ? 32'h007F : target == 1 ? 32'h0FFF : 32'h001F);
@@ -1649,7 +1768,7 @@ module dornie_tmx_tb;
     wait_cycles(AHEAD_SLOTS * 4 + 200);
     for (int n = 0; n < 3; n++)
       apb_write(apb_reset_addresses[n], n == 0 ? 32'd17 : n == 1 ? 32'd1000 : 32'd64);
-    check_counters(1'b0, "after the APB resets");
+    check_counters("after the APB resets");
   endtask
 
   // APB OUTPUTS
@@ -1921,7 +2040,6 @@ module dornie_tmx_tb;
     void'($value$plusargs("test=%s", test_name));
     for (int p = 0; p < PORTS; p++) begin
       presenting[p] = 0;
-      handshake_total[p] = 0;
       stall_cycles[p] = 0;
       port_head[p] = 0;
       port_tail[p] = 0;
