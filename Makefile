@@ -10,7 +10,7 @@ export FLOW_BUILD RTL_FILES PLATFORM_DIR FLOW_HOME
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 B := $(FLOW_BUILD)
-.PRECIOUS: $(B)/%.key
+.PRECIOUS: $(B)/timing_%.key
 
 SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 KIT_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(B)/kit/$(SRAM)_slow_1p08V_125C.lib
@@ -59,7 +59,7 @@ $(B)/kit/$(SRAM)_slow_1p08V_125C.lib: $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125
 # SYNTHESIS
 $(B)/synth.key: $(B)/kit/$(SRAM)_slow_1p08V_125C.lib FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
-	$(call key,flow/synth.tcl flow/abc.script $(RTL_FILES) $(KIT_LIBS))
+	$(call key,flow/synth.tcl $(FLOW_HOME)/scripts/abc_speed.script $(RTL_FILES) $(KIT_LIBS))
 
 $(B)/1_synth.v: $(B)/synth.key
 	$(call run,$(YOSYS) -c flow/synth.tcl,1_synth)
@@ -133,3 +133,26 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(B)
+
+# BENCH AT EVERY STAGE_DEPTH
+.PHONY: bench-depths
+bench-depths:
+	python3 scripts/bench_depths.py
+
+# CONTINUOUS INTEGRATION
+# The function checks with mutants, the flow through global placement, the early sign-off of the placed
+# database and the floorplan targets. Each step stops the run on a failure.
+SIGNOFF_CONFIG := signoff/dornie_tmx.toml
+
+.PHONY: ci model-check function-check early-check
+ci: model-check function-check flow-ci early-check check-floorplan
+
+model-check:
+	python3 -m unittest model/test_tmx_model.py
+	python3 model/make_cases.py --check
+
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+early-check: $(B)/7_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/7_1_global.odb --out build/signoff/early

@@ -253,10 +253,21 @@ Bit k of the target set is set when bit p of ``INPUT_MASK[k]`` is set and
 to ``ACCEPTED[p]``, sets ``last = t'`` and makes it valid. Both take effect at
 the end of the judge cycle, so the next judge on the port sees them.
 
-The last accepted time is made invalid by the main reset, by ``ev_sync``, and in
-every cycle in which the signed 32-bit difference ``{now, 6'b0} - last`` is at
-least ``DEAD``. An acceptance in that cycle wins. A long idle gap or a restart of
-``now`` therefore never blocks a port.
+The last accepted time is made invalid by the main reset, by ``ev_sync``, and
+one cycle after a cycle in which the signed 32-bit difference
+``{now, 6'b0} - last`` is at least ``DEAD`` and no record was accepted. A long
+idle gap or a restart of ``now`` therefore never blocks a port. The extra cycle
+is never seen, because an expired time lies more than ``DEAD`` before any time
+that is not late, except where the difference wraps after 2^25 cycles.
+
+The two subtractions are made as the record enters the deskewed stage, so the
+judge cycle only compares. The cycle difference is taken against ``now`` of the
+following cycle and counts down by one in every cycle that the record waits. The
+difference to the last accepted time is taken against the record judged in the
+same cycle when that record is accepted. The ports and the outputs compare
+against their own register copies of ``now``, one cycle old, so the wire from
+the timebase has a cycle of its own. No record is judged in the flush cycle,
+the one cycle in which a copy does not equal ``now - 1``.
 
 
 Lead and the write bound

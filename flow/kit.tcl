@@ -9,12 +9,10 @@ read_liberty $build/kit/${sram}_slow_1p08V_125C.lib
 
 # Reads a mode's constraints and stops on any object that they name and the design lacks.
 proc read_constraints {mode} {
-  foreach file [list constraints/$mode.sdc constraints/dornie_tmx.sdc] {
-    tee -quiet -variable messages [list read_sdc $file]
-    puts -nonewline $messages
-    if {[regexp -line {^\[WARNING STA-\d+\].*not found} $messages line]} {
-      error "$file names what the design lacks: $line"
-    }
+  tee -quiet -variable messages [list read_sdc constraints/$mode.sdc]
+  puts -nonewline $messages
+  if {[regexp -line {^\[WARNING STA-\d+\].*not found} $messages line]} {
+    error "constraints/$mode.sdc names what the design lacks: $line"
   }
 }
 

@@ -4,7 +4,6 @@ read_db $build/3_floorplan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
@@ -65,7 +64,7 @@ set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # LEGALITY
-set macros [concat [array get calendar] [array get history]]
+set grid [expr {round(0.005 * $dbu)}]
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -73,7 +72,7 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     error "[$inst getName] lies outside the core"
   }
-  if {[$box xMin] % 5 || [$box yMin] % 5} {
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
     error "[$inst getName] is off the manufacturing grid"
   }
   foreach other $boxes {

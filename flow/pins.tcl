@@ -6,7 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [expr {double([$die dx]) / $dbu}]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
@@ -38,10 +37,10 @@ set middle [expr {($core_y0 + $core_y1) / 2}]
 set_io_pin_constraint -pin_names ev_sync -region left:[expr {$middle - 3}]-[expr {$middle + 3}]
 
 # VECTOR BUS
-# The bus crosses in its own strip between the ports and the history banks, entering north and leaving south.
+# The bus crosses in its own strip just west of the history banks, entering north and leaving south.
 lassign [macro_box u_history_bank_0.u_macro] history_x
-set vector_x0 [expr {$core_x0 + 0.65 * ($history_x - $core_x0)}]
-set vector_x1 [expr {$vector_x0 + 160.0}]
+set vector_x1 [expr {$history_x - 10.0}]
+set vector_x0 [expr {$vector_x1 - 160.0}]
 set_io_pin_constraint -pin_names [bits vec_in 0 144] -region top:$vector_x0-$vector_x1 -group -order
 set_io_pin_constraint -pin_names [bits vec_out 0 144] -region bottom:$vector_x0-$vector_x1 -group -order
 

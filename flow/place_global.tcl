@@ -2,11 +2,6 @@ source flow/kit.tcl
 
 read_db $build/6_pdn.odb
 read_constraints func
-
-# Scan enable is left free while the flow optimizes, so that its tree is buffered and its paths are
-# repaired for shift and capture alike. Every sign-off mode holds it by case analysis.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0.0 -clock clk [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]

@@ -148,10 +148,11 @@ module tmx_port #(
   end
 
   // JUDGE
-  logic [31:0] candidate_time;
-  logic [7:0]  candidate_code;
+  logic [25:0] now_before;
   logic [25:0] cycle_difference;
   logic [31:0] last_difference;
+  logic [31:0] candidate_time;
+  logic [7:0]  candidate_code;
   logic [31:0] expiry_difference;
   logic [31:0] last_time;
   logic        last_valid;
@@ -165,29 +166,12 @@ module tmx_port #(
   logic [7:0]  targets;
   logic [3:0]  reason;
 
-  // A registered copy of the timebase keeps the wire from the timebase out of the judge. The copy lags now
-  // by one cycle, so the cycle difference below is one more than the true one and the bounds move by one.
-  // No record is judged in the flush cycle, the one cycle where the copy is not now - 1.
-  logic [25:0] now_before;
+  assign candidate_time = deskewed_record[47:16];
+  assign candidate_code = deskewed_record[15:8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      now_before <= '0;
-    end else begin
-      now_before <= now;
-    end
-  end
-
-  assign candidate_time    = deskewed_record[47:16];
-  assign candidate_code    = deskewed_record[15:8];
-  assign cycle_difference  = candidate_time[31:6] - now_before;
-  assign last_difference   = candidate_time - last_time;
-  assign expiry_difference = {now_before + 26'd1, 6'd0} - last_time;
-
-  assign is_late      = $signed(cycle_difference) <= $signed({10'd0, cfg_lead});
-  assign is_beyond    = $signed(cycle_difference) > $signed({10'd0, cfg_horizon} + 26'd1);
-  assign is_dead      = last_valid & ($signed(last_difference) < $signed({16'd0, cfg_dead}));
-  assign last_expired = $signed(expiry_difference) >= $signed({16'd0, cfg_dead});
+  assign is_late   = $signed(cycle_difference) < $signed({10'd0, cfg_lead});
+  assign is_beyond = $signed(cycle_difference) > $signed({10'd0, cfg_horizon});
+  assign is_dead   = last_valid & ($signed(last_difference) < $signed({16'd0, cfg_dead}));
 
   for (genvar k = 0; k < 8; k++) begin : g_route
     logic [7:0] match_value;
@@ -246,6 +230,37 @@ module tmx_port #(
   assign record_accepted = judge & accept;
   assign record_refused  = judge & ~accept;
 
+  // DIFFERENCES FOR THE JUDGE
+  // The judge's two subtractions are made as a record enters the deskewed stage, so the judge itself only
+  // compares. The cycle difference is taken against now of the cycle that follows (the copy of the timebase
+  // is one cycle old, so that is now_before + 2) and counts down while the record waits. The difference to
+  // the last accepted time is taken against the record being judged in the same cycle when that record is
+  // accepted, since it then becomes the last accepted time. No record is judged in the flush cycle, the one
+  // cycle where the copy of the timebase is not now - 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_before <= '0;
+    end else begin
+      now_before <= now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_leave) begin
+      cycle_difference <= deskewed_time[31:6] - now_before - 26'd2;
+    end else if (deskewed_valid) begin
+      cycle_difference <= cycle_difference - 26'd1;
+    end
+  end
+
+  always_ff @(posedge deskewed_clock) begin
+    if (record_accepted) begin
+      last_difference <= deskewed_time - candidate_time;
+    end else begin
+      last_difference <= deskewed_time - last_time;
+    end
+  end
+
   // The counter gates also open during reset, so the counters clear from any start state in simulation
   // even when the synchronized reset never falls. The last accepted time shares the accept counter's clock.
   tmx_clock_gate u_accepted_gate (
@@ -262,7 +277,19 @@ module tmx_port #(
     .gated_clk   (refused_clock)
   );
 
-  // Last accepted time
+  // LAST ACCEPTED TIME
+  // Expiry is registered and acts one cycle later. An expired time lies more than DEAD before any time that
+  // is not late, so the extra cycle shows only where the difference wraps, 2^25 cycles on.
+  assign expiry_difference = {now_before + 26'd1, 6'd0} - last_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_expired <= 1'b0;
+    end else begin
+      last_expired <= ~record_accepted & ($signed(expiry_difference) >= $signed({16'd0, cfg_dead}));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_valid <= 1'b0;

@@ -42,7 +42,8 @@ def bench_copy(bench, depth, folder):
 
 def build(rtl, bench, folder):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
-               "-DFUNCTIONAL", "-j", "4", "--top-module", "dornie_tmx_tb", "--Mdir", str(folder / "obj"), "-o", "bench",
+               "-DFUNCTIONAL", "-j", "4", "--MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+               "--top-module", "dornie_tmx_tb", "--Mdir", str(folder / "obj"), "-o", "bench",
                *map(str, MODELS), *map(str, rtl), *map(str, bench)]
     log = folder / "build.log"
     with open(log, "w") as output:

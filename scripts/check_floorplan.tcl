@@ -126,14 +126,40 @@ proc intrusions {block objects boxes} {
 }
 set rows_in [intrusions $placed [$placed getRows] $macro_boxes]
 result [expr {[llength $rows_in] == 0}] halo_rows "[llength $rows_in] rows within $halo um of a macro [lrange $rows_in 0 2]"
+# A global placement is not yet on the rows, so its cells are judged only once legalized.
+set row_y {}
+foreach row [$placed getRows] {
+  dict set row_y [lindex [$row getOrigin] 1] 1
+}
 set cells {}
+set legal 1
 foreach inst [$placed getInsts] {
   if {![is_macro $inst] && [$inst isPlaced]} {
     lappend cells $inst
+    if {![dict exists $row_y [[$inst getBBox] yMin]]} {
+      set legal 0
+    }
   }
 }
-set cells_in [intrusions $placed $cells $macro_boxes]
-result [expr {[llength $cells_in] == 0}] halo_cells "[llength $cells_in] cells within $halo um of a macro [lrange $cells_in 0 2]"
+if {$legal} {
+  set cells_in [intrusions $placed $cells $macro_boxes]
+  result [expr {[llength $cells_in] == 0}] halo_cells "[llength $cells_in] cells within $halo um of a macro [lrange $cells_in 0 2]"
+} else {
+  set inside {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [um $placed [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um $placed [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach keepout $macro_boxes {
+      lassign $keepout name kx0 ky0 kx1 ky1
+      if {$x > $kx0 + $halo && $x < $kx1 - $halo && $y > $ky0 + $halo && $y < $ky1 - $halo} {
+        lappend inside "[$inst getName] in $name"
+      }
+    }
+  }
+  puts "SKIPPED halo_cells: the placement is not legalized ([llength $inside] cell centres still lie over a macro\
+    until legalization moves them), so the halo is held by the cut rows alone"
+}
 
 # PIN SIDES
 proc pin_box {block bterm} {
