@@ -156,3 +156,10 @@ function-check:
 
 early-check: $(B)/7_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/7_1_global.odb --out build/signoff/early
+
+# LAYOUT PICTURE
+# runs/layout_placed.png is made by this target from the placed database and committed.
+.PHONY: picture
+picture: $(B)/7_place.odb
+	DB=$< OUT=$(B)/reports/layout.txt $(OPENROAD) scripts/layout_picture.tcl > $(B)/logs/picture.log 2>&1
+	python3 scripts/layout_picture.py $(B)/reports/layout.txt runs/layout_placed.png 2.5

@@ -253,13 +253,19 @@ module tmx_port #(
     end
   end
 
+  // Both differences are registered and chosen after the register. A choice ahead of the register would let
+  // synthesis share one subtractor behind a multiplexer and put the accept decision back in front of it.
+  logic [31:0] difference_to_judged;
+  logic [31:0] difference_to_last;
+  logic        judged_became_last;
+
   always_ff @(posedge deskewed_clock) begin
-    if (record_accepted) begin
-      last_difference <= deskewed_time - candidate_time;
-    end else begin
-      last_difference <= deskewed_time - last_time;
-    end
+    difference_to_judged <= deskewed_time - candidate_time;
+    difference_to_last <= deskewed_time - last_time;
+    judged_became_last <= record_accepted;
   end
+
+  assign last_difference = judged_became_last ? difference_to_judged : difference_to_last;
 
   // The counter gates also open during reset, so the counters clear from any start state in simulation
   // even when the synchronized reset never falls. The last accepted time shares the accept counter's clock.
