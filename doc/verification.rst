@@ -309,8 +309,8 @@ routing
 -------
 
 ``HORIZON`` is 200, ``OFFSET[2]`` is +200 and ``OFFSET[3]`` -100 fine steps,
-``DESKEW[1]`` is +130 and ``DESKEW[3]`` -70. The run ends at cycle 1,300 with 22
-events and 13 triggers.
+``DESKEW[1]`` is +130 and ``DESKEW[3]`` -70. The run ends at cycle 1,300 with 26
+events and 16 triggers.
 
 - Input masks and code matches with full, partial and empty masks send each
   event to none, one or two outputs. Every routed event fires on each of its
@@ -324,6 +324,10 @@ events and 13 triggers.
 - Port 7 shows the order of reasons. Late with no route, within the dead time
   with no route, and beyond the horizon with no route each set only the first
   reason (``FLAGS`` 0x7).
+- Port 10 accepts an event after an idle gap longer than ``DEAD``. A time 35 fine
+  steps later, offered 12 cycles after that handshake, must be refused as dead
+  (``FLAGS`` 0x4, ``REFUSED`` 1), because the expiry pending from the gap must
+  not clear the new last accepted time. A time 65 fine steps after it is accepted.
 
 
 Throughput

@@ -13,12 +13,15 @@ foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2} {
 
 # READ
 read_liberty -overwrite -setattr liberty_cell -lib $stdcell_lib $sram_lib
-read_slang -D SYNTHESIS --ignore-assertions --top dornie_tmx {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top dornie_tmx {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top dornie_tmx
 
 # GENERIC SYNTHESIS
-synth -top dornie_tmx -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Each unit is optimized and mapped on its own and flattened only after mapping. Flat optimization merges
+# equal registers across units, which turned the units' own copies of the timebase into one register
+# wired across the die.
+synth -top dornie_tmx -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 
@@ -42,6 +45,7 @@ close $constraints
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $stdcell_lib {*}$dont_use \
   -constr $out/abc.constr -D 7000
 
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO

@@ -447,6 +447,15 @@ def routing_case(depth):
     cycle += 12
     case.event(cycle, 7, idle_judge(cycle) + 300, 0, 0x07)
 
+    # Dead time after an idle gap on port 10. The expiry pending from the gap must not clear the acceptance
+    # that ends it, so the next event is still refused 12 cycles later.
+    dead = model.Config().dead
+    gap_start = case.event(700, 10, idle_judge(700) + 40, 0, 0x88)
+    after_gap_time = idle_judge(800) + 60
+    after_gap = case.event(800, 10, after_gap_time, 5, 0x89)
+    too_close = case.event(812, 10, after_gap_time, 40, 0x8A)
+    clear_of_dead = case.event(824, 10, after_gap_time + 1, 6, 0x8B)
+
     # flag clear, then one more late refusal
     clear = 1000
     case.timed_write(clear, flags(6), 0x5)
@@ -474,6 +483,16 @@ def routing_case(depth):
     assert register(expected, flags(7)) == 0x7
     assert register(expected, flags(2)) == 0x8 and register(expected, flags(4)) == 0x8
     assert register(expected, flags(5)) == 0x8
+
+    assert idle_judge(handshake_of(case, expected, after_gap)) > (gap_start["time"] >> 6) + dead // 64
+    assert handshake_of(case, expected, too_close) >= handshake_of(case, expected, after_gap) + 4
+    assert 0 < too_close["time"] - after_gap["time"] < dead < clear_of_dead["time"] - after_gap["time"]
+    for event in (gap_start, after_gap, clear_of_dead):
+        time = fire_time(event, 3)
+        assert fired_at(expected, time >> 6, 3, time & 63, event["code"]), event
+    assert not any(t[3] == too_close["code"] for t in expected["triggers"])
+    assert register(expected, flags(10)) == 0x4
+    assert register(expected, accepted(10)) == 3 and register(expected, refused(10)) == 1
     return case, expected
 
 

@@ -1,0 +1,76 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Placement runs are timed at the
+slow corner (1.08 V, 125 C) with placement parasitics, ideal clocks, 5% OCV
+derates and 0.21 ns setup uncertainty, in ``func`` (``mbist`` gave the same
+figures in every run). Hold, overflow and DRC wait for the clock tree and routing,
+which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - S1
+     - 5421ffb
+     - synthesis, ``STAGE_DEPTH`` 2
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 50,431 cells, 1.85 mm2 with macros
+   * - P1
+     - 5421ffb
+     - detailed placement
+     - -1.501
+     - -1421.0
+     - not run
+     - not run
+     - not run
+     - cells 1.09 mm2, 52% at floorplan
+   * - P2
+     - e7b26fd
+     - detailed placement, ``STAGE_DEPTH`` 1
+     - -1.386
+     - -66.4
+     - not run
+     - not run
+     - not run
+     - 45,941 cells, 1.05 mm2, die 2438.1 x 1625.4 um, 51.9%
+   * - P3
+     - 258eafe
+     - detailed placement
+     - @P3_WNS@
+     - @P3_TNS@
+     - not run
+     - not run
+     - not run
+     - @P3_AREA@
+   * - F1
+     - 9f822ce
+     - ``signoff --only lock,design,bench,mutants``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 11 of 11, mutants 27 of 30 and 18 of 20
+
+Records:
+
+- *S1: first synthesis and STAGE_DEPTH*, the cell count and the choice of depth.
+- *P1 to P3: placement and the judge path*, the placements and the RTL changes
+  they called for.
+- *F1: bench and mutants*, with the survivors.
+- The layout picture of the README, the placed database of P3, is made by
+  ``make picture``.
