@@ -29,5 +29,15 @@ The survivors, none reachable by a short run:
 - ``rtl/tmx_timebase.sv``: ``macros_taken_last`` without reset, for the same
   reason.
 
+The CI run on commit 7f95134 gave the same bars (27 of 30, 18 of 20) and one
+survivor more, which a short test can reach:
+
+- ``rtl/tmx_port.sv``: ``~record_accepted`` stuck at 1 in port 3's expiry
+  register, so an acceptance after an idle gap longer than ``DEAD`` is dropped as
+  the last accepted time two cycles later. The routing case now checks that
+  sequence, an event within ``DEAD`` of such an acceptance refused as dead time,
+  but on port 10, and it fails on a copy of the RTL with that fault in every
+  port. The same events on port 3 are the next step.
+
 The RTL has changed since (commits e0cdab3 and 258eafe, the judge's registered
 differences); the bench passes on it, and CI repeats this run on every landing.

@@ -49,13 +49,22 @@ which no run has reached yet.
      - 45,941 cells, 1.05 mm2, die 2438.1 x 1625.4 um, 51.9%
    * - P3
      - 258eafe
-     - detailed placement
-     - @P3_WNS@
-     - @P3_TNS@
+     - global placement, stopped in repair
+     - -3.238 before repair
+     - -978.8 before repair
      - not run
      - not run
      - not run
-     - @P3_AREA@
+     - 50,760 cells, 1.14 mm2
+   * - P4
+     - 7f95134
+     - global placement, repair unfinished
+     - -2.947 before repair
+     - -693.4 before repair
+     - not run
+     - not run
+     - not run
+     - 61,532 cells, 1.29 mm2, die 2574.2 x 1716.1 um, 52.2%
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -69,8 +78,8 @@ which no run has reached yet.
 Records:
 
 - *S1: first synthesis and STAGE_DEPTH*, the cell count and the choice of depth.
-- *P1 to P3: placement and the judge path*, the placements and the RTL changes
+- *P1 to P4: placement and the judge path*, the placements and the RTL changes
   they called for.
 - *F1: bench and mutants*, with the survivors.
-- The layout picture of the README, the placed database of P3, is made by
-  ``make picture``.
+- The layout picture of the README shows the global placement of P4, drawn by
+  the layout picture scripts (``make picture`` draws the detailed placement).

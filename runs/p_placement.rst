@@ -1,5 +1,5 @@
 =======================================
-P1 to P3: placement and the judge path
+P1 to P4: placement and the judge path
 =======================================
 
 P1 (commit 5421ffb) was the first run through detailed placement. Timing at the
@@ -37,7 +37,33 @@ Two RTL changes followed:
 
 The bench passed all eleven runs after each change.
 
-P3 (commit 258eafe): @P3_TEXT@
+P3 (commit 258eafe) was stopped during repair. Before repair its worst path
+ended at a port's registered cycle difference (-3.24 ns), and the netlist showed
+why the copies of the timebase had not helped: flat synthesis had merged the
+twelve equal port copies and the eight output copies into one register each,
+wired across the die as before. Synthesis now maps each unit on its own and
+flattens after mapping (commit 7f95134). That keeps every copy, and also every
+other register that two units share by value, so the netlist grew from 50,760 to
+61,532 cells.
+
+P4 (commit 7f95134) kept every copy. Before repair its worst path ended at
+port 0's registered cycle difference::
+
+    0* | ... |   -2.947 |     -693.4 |     -365.3 |    468 | g_port\[0\].u_port.cycle_difference\[22\]$_DFFE_PP_/D
+
+That stage now holds the deskew add and the difference to ``now`` in one cycle.
+The repair had not finished when these records were written, so P4 has no
+placed figure yet. The next fix is to give the deskew add its own cycle or to
+take the difference from the undeskewed time and add the deskew to it.
+
+=====  ==========  ===============  ==========
+run    commit      WNS (ns)         TNS (ns)
+=====  ==========  ===============  ==========
+P1     5421ffb     -1.501           -1421.0
+P2     e7b26fd     -1.386           -66.4
+P3     258eafe     -3.238 (before)  -978.8
+P4     7f95134     -2.947 (before)  -693.4
+=====  ==========  ===============  ==========
 
 What was not checked: the hold and clock figures (no clock tree yet), routing
 congestion beyond the placer's own estimate, and the ``scan_shift`` mode's

@@ -9,28 +9,29 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-![Placed dornie_tmx](runs/layout_placed.png)
+![dornie_tmx after global placement](runs/layout_placed.png)
 
-The picture shows the placed database of run P3 (grey: cells; blue outlines: the
+The picture shows the globally placed database of run P4 (grey: cells; blue outlines: the
 eight calendars in the east column and the two history banks; pink and blue
-stripes: TopMetal1 straps; red marks: the ten TopMetal2 supply taps).
+stripes: TopMetal1 straps; red marks: the ten TopMetal2 supply taps). It is drawn
+by the layout picture scripts in scripts/.
 
 ## Targets and results
 
-Figures come from commit @COMMIT@ and the runs named in the last column
-(records in runs/).
+Figures come from the runs named in the last column; runs/ gives each run's
+commit and record. CI (`make ci`) passed on a clean checkout of commit 7f95134.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | bench, `signoff --only bench` |
 | throughput at `STAGE_DEPTH` 1, 2, 3 | 2000 each | 2000, 2000, 2000 | `make bench-depths` |
 | bench runs | all pass | 11 of 11 | `signoff --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | see runs/ | `signoff --only mutants` |
-| cells | about 32,000 | @CELLS@ standard cells after scan replacement (`STAGE_DEPTH` 1) | P3 |
-| utilization at floorplan | 52% | @UTIL@% | P3 |
-| die, 3:2 east-west | derived | @DIE@ um | P3 |
-| setup WNS, slow corner, placed, `func` | no worse than -0.35 ns | @WNS_FUNC@ ns | P3 |
-| setup WNS, slow corner, placed, `mbist` | no worse than -0.35 ns | @WNS_MBIST@ ns | P3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` (CI) |
+| cells | about 32,000 | 61,532 standard cells after scan replacement, `STAGE_DEPTH` 1 (50,431 at the first synthesis, depth 2) | P4, S1 |
+| utilization at floorplan | 52% | 52.2% | P4 |
+| die, 3:2 east-west | derived | 2574.18 x 1716.12 um (core 2539.68 x 1678.32) | P4 |
+| setup WNS, slow corner, placed, `func` | no worse than -0.35 ns | -1.386 ns after detailed placement (P2); -2.947 ns at global placement before repair (P4) | P2, P4 |
+| setup WNS, slow corner, placed, `mbist` | no worse than -0.35 ns | -1.386 ns (P2, same paths as `func`) | P2 |
 | early sign-off (constraints, exceptions) | pass | pass | `signoff --early` |
 | floorplan and scan targets | pass | pass | `make check-floorplan` |
 | static IR drop, EM, clock trunks, routing, DRC, LVS | see the specification | not run yet | none |
@@ -39,9 +40,8 @@ Figures come from commit @COMMIT@ and the runs named in the last column
 
 Closed:
 
-- The specification (doc/spec.rst), the ports and registers (doc/interface.rst),
-  the review table with both review rounds (doc/design_review.rst) and the test
-  plan (doc/verification.rst).
+- The specification, the ports and registers, the design review with both
+  review rounds and the test plan, in doc/.
 - The reference model (model/) and its directed cases (tests/cases/).
 - The full RTL at `STAGE_DEPTH` 1, the depth nearest the planned cell count.
 - The self-checking testbench (tb/), which passes all eleven runs under
@@ -52,16 +52,25 @@ Closed:
 
 Open:
 
-- @TIMING_OPEN@
+- Placed timing misses the target of -0.35 ns. The paths that remain run
+  through each port's judge: the deskew add followed by the cycle difference in
+  the deskewed stage, and before that the wire from the timebase (runs/, P1 to
+  P4). P4, with the judge's subtractions registered and the timebase copies kept
+  by unit-by-unit synthesis, had not finished its repair when these figures were
+  taken.
 - Scan stitching, clock tree, routing, GDS and the whole sign-off run have not
   been done. IR drop, electromigration, the clock-trunk width and DRC/LVS are not
   measured, and the power grid's strap widths are not yet derived from the IR and
   current-density budgets.
 - Coverage is not yet run under signoff.
-- The synthesized cell count is about 1.6 times the planned 32,000 at every
-  depth. It lies within the locked limit's bound, but the plan's estimate was
-  low: the judge arithmetic of the twelve ports alone takes about 2,000 cells each.
-- Mutant survivors that no short test reaches are listed in runs/.
+- The cell count is about twice the planned 32,000. It lies within the locked
+  limit's bound (whose planned size of 64,000 is itself twice the requirements'
+  figure), but the plan's estimate was low: the judge arithmetic of the twelve
+  ports takes about 2,000 cells each, and the timing fixes and the unit-by-unit
+  synthesis that keeps the timebase copies add about 16,000.
+- Mutant survivors are listed in runs/ (F1). One of them, the expiry register
+  of port 3 taking an acceptance as expiry, is reachable: its test sits on
+  port 10 and the draw mutates port 3.
 - The design is not signed off.
 
 ## Running
