@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Creates an inclusive region over a box in um and puts the instances in its group: they must stay inside,
-# while other cells may still use the room.
+# Creates a region over a box in um and puts the instances in its group, which must stay inside. The
+# legalizer also keeps every other cell out of it, so a region holds its group and nothing else.
 proc place_group {name instances x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -58,11 +58,11 @@ which no run has reached yet.
      - 50,760 cells, 1.14 mm2
    * - P4
      - 7f95134
-     - global placement, repair unfinished
-     - -2.947 before repair
-     - -693.4 before repair
+     - detailed placement
+     - -2.385
+     - -215.3
      - not run
-     - not run
+     - 14,918 (global route estimate)
      - not run
      - 61,532 cells, 1.29 mm2, die 2574.2 x 1716.1 um, 52.2%
    * - F1
@@ -81,5 +81,6 @@ Records:
 - *P1 to P4: placement and the judge path*, the placements and the RTL changes
   they called for.
 - *F1: bench and mutants*, with the survivors.
+- *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the global placement of P4, drawn by
   the layout picture scripts (``make picture`` draws the detailed placement).

@@ -52,8 +52,10 @@ port 0's registered cycle difference::
     0* | ... |   -2.947 |     -693.4 |     -365.3 |    468 | g_port\[0\].u_port.cycle_difference\[22\]$_DFFE_PP_/D
 
 That stage now holds the deskew add and the difference to ``now`` in one cycle.
-The repair had not finished when these records were written, so P4 has no
-placed figure yet. The next fix is to give the deskew add its own cycle or to
+After repair and detailed placement P4 ends at -2.385 ns (TNS -215.3 ns) in both
+``func`` and ``mbist``, and all 20 worst paths are that stage inside the ports.
+The global route estimate overflows by 14,918, 8,648 of it over the two history
+banks, where no layer shows capacity; the cause is not yet traced. The next fix is to give the deskew add its own cycle or to
 take the difference from the undeskewed time and add the deskew to it.
 
 =====  ==========  ===============  ==========
@@ -62,7 +64,7 @@ run    commit      WNS (ns)         TNS (ns)
 P1     5421ffb     -1.501           -1421.0
 P2     e7b26fd     -1.386           -66.4
 P3     258eafe     -3.238 (before)  -978.8
-P4     7f95134     -2.947 (before)  -693.4
+P4     7f95134     -2.385           -215.3
 =====  ==========  ===============  ==========
 
 What was not checked: the hold and clock figures (no clock tree yet), routing

@@ -30,8 +30,8 @@ commit and record. CI (`make ci`) passed on a clean checkout of commit 7f95134.
 | cells | about 32,000 | 61,532 standard cells after scan replacement, `STAGE_DEPTH` 1 (50,431 at the first synthesis, depth 2) | P4, S1 |
 | utilization at floorplan | 52% | 52.2% | P4 |
 | die, 3:2 east-west | derived | 2574.18 x 1716.12 um (core 2539.68 x 1678.32) | P4 |
-| setup WNS, slow corner, placed, `func` | no worse than -0.35 ns | -1.386 ns after detailed placement (P2); -2.947 ns at global placement before repair (P4) | P2, P4 |
-| setup WNS, slow corner, placed, `mbist` | no worse than -0.35 ns | -1.386 ns (P2, same paths as `func`) | P2 |
+| setup WNS, slow corner, placed, `func` | no worse than -0.35 ns | -2.385 ns after detailed placement (P4); -1.386 ns on the earlier RTL (P2) | P4, P2 |
+| setup WNS, slow corner, placed, `mbist` | no worse than -0.35 ns | -2.385 ns (P4, same paths as `func`) | P4 |
 | early sign-off (constraints, exceptions) | pass | pass | `signoff --early` |
 | floorplan and scan targets | pass | pass | `make check-floorplan` |
 | static IR drop, EM, clock trunks, routing, DRC, LVS | see the specification | not run yet | none |
@@ -55,9 +55,10 @@ Open:
 - Placed timing misses the target of -0.35 ns. The paths that remain run
   through each port's judge: the deskew add followed by the cycle difference in
   the deskewed stage, and before that the wire from the timebase (runs/, P1 to
-  P4). P4, with the judge's subtractions registered and the timebase copies kept
-  by unit-by-unit synthesis, had not finished its repair when these figures were
-  taken.
+  P4). In P4 every one of the 20 worst paths lies inside the ports, from the
+  input register through the deskew add and the difference to `now` in one
+  cycle, so the next fix is in the RTL. P4's global route also overflows (14,918
+  in all, 8,648 of them over the two history banks), which is not yet explained.
 - Scan stitching, clock tree, routing, GDS and the whole sign-off run have not
   been done. IR drop, electromigration, the clock-trunk width and DRC/LVS are not
   measured, and the power grid's strap widths are not yet derived from the IR and
