@@ -356,6 +356,14 @@ $(B)/reports/clock_%.txt: $(B)/clock_%.key
 # of them did.
 SIGNOFF_RUN := build/signoff/dornie_tmx
 SIGNOFF_JOBS ?= 8
+
+# The pass must reach a verdict however dirty, so the route stages go on past overflow and router
+# violations, which then stand in their reports and in the sign-off's routing checks. The repair on
+# global-route parasitics is left out, since on an overflowing route it ran for 35 minutes without
+# converging, and the detailed router stops after 16 passes.
+signoff: export ROUTE_WITH_OVERFLOW = 1
+signoff: export GROUTE_REPAIR = 0
+signoff: export DROUTE_END_ITER = 16
 OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-report pin-order-check check-floorplan
 .PHONY: signoff
 signoff: $(B)/10_final.gds handoff

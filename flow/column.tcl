@@ -53,7 +53,8 @@ proc center_region {box} {
 # region is reached through its mouth. Buffers are judged first, since a misplaced repeater would
 # otherwise drag its neighbours along. Cells on a macro pin stay, unless they are buffers. Clock nets,
 # nets of more than max_pins pins and scan hops do not count: the tree and split_column_nets take the
-# first two, and a chain steps between regions at the column's ends by design.
+# first two, and a chain steps between regions at the column's ends by design. A clock gate follows the
+# registers that it clocks, since left in another channel it fed them over a mouth buffer 0.5 pF away.
 proc clock_net {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK GCLK A_CLK A_BIST_CLK}} {
@@ -82,10 +83,12 @@ proc clear_column_crossings {max_pins} {
       set reached {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne "GCLK"} continue
         set terms [$net getITerms]
-        if {[llength $terms] > $max_pins || [clock_net $net]} continue
+        set gate_output [expr {[[$iterm getMTerm] getName] eq "GCLK"}]
+        if {([llength $terms] > $max_pins || [clock_net $net]) && !$gate_output} continue
         foreach term $terms {
           set other [$term getInst]
           if {$other eq $inst || [[$term getMTerm] getName] eq "SCD"} continue
@@ -168,4 +171,29 @@ proc split_column_nets {buffer_cell} {
     }
   }
   return [list $count $added]
+}
+
+# TIE CELLS
+# Each tie cell drives one pin. The column rules and repair move its load, and a tie left behind had
+# crossed a whole channel (up to 780 um). Every tie goes back beside its load before legalization.
+proc place_ties_at_loads {} {
+  set block [ord::get_db_block]
+  set reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}]
+      if {abs($x - [lindex [$inst getLocation] 0]) + abs([$box yMin] - [lindex [$inst getLocation] 1]) > $reach} {
+        $inst setLocation $x [$box yMin]
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
 }

@@ -1,5 +1,5 @@
 # CLOCK NETS ACROSS REGIONS
-# A tree net whose sinks lie in several column regions would be routed through the macros. Each column
+# A tree net whose sinks (registers or the next level's buffers) lie in several column regions would be routed through the macros. Each column
 # region other than the driver's gets a clock buffer at its west mouth, level with its sinks, which takes
 # over that region's sinks.
 proc split_column_clock_nets {buffer_cell} {
@@ -11,7 +11,8 @@ proc split_column_clock_nets {buffer_cell} {
   set added 0
   set buffers 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || ![clock_net $net]} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {![clock_net $net] && [$net getSigType] ne "CLOCK"} continue
     set driver_region west
     set loads [dict create]
     foreach iterm [$net getITerms] {
@@ -44,6 +45,7 @@ proc split_column_clock_nets {buffer_cell} {
       set name "clkbuf_column_$buffers"
       set inst [odb::dbInst_create $block $master $name]
       set branch [odb::dbNet_create $block "clknet_column_$buffers"]
+      $branch setSigType CLOCK
       foreach iterm [dict get $loads $region] {
         $iterm disconnect
         $iterm connect $branch
@@ -51,6 +53,61 @@ proc split_column_clock_nets {buffer_cell} {
       [$inst findITerm A] connect $net
       [$inst findITerm X] connect $branch
       $inst setLocation [expr {round($column_x0 - 2.0 * $dbu) - [$master getWidth]}] $y
+      $inst setPlacementStatus PLACED
+      incr buffers
+      incr added
+    }
+  }
+  return [list $count $added]
+}
+
+# TREE FANOUT
+# The tree builder gave the root of each small gated branch 16 loads, against the kit's limit of 8. Such a
+# net's loads are sorted by region and position and taken over in groups of 8 by new buffers, each placed
+# at its group's centre.
+proc limit_clock_fanout {buffer_cell limit} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  set added 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      lappend loads [list [center_region $box] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $loads] <= $limit} continue
+    incr count
+    set loads [lsort -index 1 -integer [lsort -index 0 $loads]]
+    set sorted {}
+    foreach region [lsort -unique [lmap load $loads {lindex $load 0}]] {
+      lappend sorted {*}[lsearch -all -inline -index 0 -exact $loads $region]
+    }
+    for {set first 0} {$first < [llength $sorted]} {incr first $limit} {
+      set group [lrange $sorted $first [expr {$first + $limit - 1}]]
+      while {[$block findInst "clkbuf_fanout_$buffers"] ne "NULL"} {
+        incr buffers
+      }
+      set inst [odb::dbInst_create $block $master "clkbuf_fanout_$buffers"]
+      set branch [odb::dbNet_create $block "clknet_fanout_$buffers"]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load region x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $branch
+      $inst setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+        [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
       $inst setPlacementStatus PLACED
       incr buffers
       incr added

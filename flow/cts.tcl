@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 source flow/column.tcl
 column_regions
 puts "cells moved out of the calendar column: [clear_column_crossings 16]"
+puts "tie cells moved beside their loads: [place_ties_at_loads]"
 lassign [split_column_nets sg13g2_buf_4] split_nets split_buffers
 puts "nets split at the calendar channels' mouths: $split_nets, with $split_buffers buffers"
 estimate_parasitics -placement
@@ -187,6 +188,8 @@ foreach inst [$block getInsts] {
 }
 puts "tree buffers moved into their sinks' channel: $moved_in, west of the column: $moved_west"
 source flow/column_clock.tcl
+lassign [limit_clock_fanout sg13g2_buf_16 8] wide_nets fanout_buffers
+puts "tree nets over a fanout of 8: $wide_nets, given $fanout_buffers buffers"
 lassign [split_column_clock_nets sg13g2_buf_16] split_nets split_buffers
 puts "tree nets split at the calendar channels' mouths: $split_nets, with $split_buffers buffers"
 
@@ -201,13 +204,23 @@ read_clocked_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 10 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-puts "cells moved out of the calendar column after repair: [clear_column_crossings 16]"
-lassign [split_column_nets sg13g2_buf_4] split_nets split_buffers
-puts "nets split after repair: $split_nets"
-lassign [split_column_clock_nets sg13g2_buf_16] split_nets split_buffers
-puts "tree nets split after repair: $split_nets, with $split_buffers buffers"
-estimate_parasitics -placement
-detailed_placement
+repair_design
+
+# COLUMN RULES AFTER REPAIR
+# Legalization puts some cells from the column's west edge a few microns into a channel, so the rules
+# run a second time on the legal placement.
+foreach pass {1 2} {
+  puts "cells moved out of the calendar column after repair, pass $pass: [clear_column_crossings 16]"
+  puts "tie cells moved beside their loads: [place_ties_at_loads]"
+  lassign [split_column_nets sg13g2_buf_4] split_nets split_buffers
+  puts "nets split after repair: $split_nets"
+  lassign [limit_clock_fanout sg13g2_buf_16 8] wide_nets fanout_buffers
+  puts "tree nets over a fanout of 8 after repair: $wide_nets"
+  lassign [split_column_clock_nets sg13g2_buf_16] split_nets split_buffers
+  puts "tree nets split after repair: $split_nets, with $split_buffers buffers"
+  estimate_parasitics -placement
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -27,6 +27,7 @@ foreach region [$block getRegions] {
 source flow/column.tcl
 column_regions
 puts "cells moved out of the calendar column: [clear_column_crossings 16]"
+puts "tie cells moved beside their loads: [place_ties_at_loads]"
 lassign [split_column_nets sg13g2_buf_4] split_nets split_buffers
 puts "nets split at the calendar channels' mouths: $split_nets, with $split_buffers buffers"
 
@@ -65,6 +66,8 @@ if {[llength $chain_cells] > 0} {
   remove_buffers {*}$chain_cells
 }
 repair_timing -setup -setup_margin 0.0 -skip_buffering
+puts "cells moved out of the calendar column after timing repair: [clear_column_crossings 16]"
+puts "tie cells moved beside their loads: [place_ties_at_loads]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -108,10 +108,12 @@ check_placement -verbose
 # GLOBAL ROUTE
 # Signals and clocks use Metal2 to Metal5, and Metal1 serves pin access only. Metal2 is kept sparse,
 # since crowding it slows the detailed router most. At 0.65 on Metal2 and 0.5 on Metal3 the calendar
-# channels' mouths overflowed by 3,599 after 30 iterations (P11); 0.5 and 0.3 give them the tracks.
+# channels' mouths overflowed by 3,599 after 30 iterations (P11); 0.5 and 0.3 left 741 (R2). Metal3 and
+# Metal5 are the only horizontal layers in the long channels, where Metal3 ran at 62% against 19% on Metal5,
+# so Metal3 gives up less.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 30}]
 tee -variable routing [list global_route -verbose -allow_congestion -congestion_iterations $iterations \

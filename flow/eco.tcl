@@ -1,0 +1,318 @@
+set corners {slow fast}
+source flow/kit.tcl
+source flow/corners.tcl
+
+read_db $build/9_route.odb
+read_clocked_constraints
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+set step_start [clock seconds]
+set step_times {}
+proc lap {step} {
+  global step_start step_times
+  set seconds [expr {[clock seconds] - $step_start}]
+  lappend step_times $step $seconds
+  puts "eco step $step: $seconds s"
+  set step_start [clock seconds]
+}
+
+proc corner_slacks {stage} {
+  global corners
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner $stage \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# Master, location and orientation of every cell, by name.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# The sorted pins of every signal net, by name.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# EXTRACTED PARASITICS
+# The kit's rules serve both corners, as in the final stage.
+define_process_corner -ext_model_index 0 nominal
+proc extract {spef} {
+  global corners platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+extract $build/9_2_eco_before.spef
+set slacks [corner_slacks extracted_before]
+lap extract_before
+
+# TIMING REPAIR
+# The design is routed, so repair_timing keeps the extracted parasitics on the nets that it leaves alone
+# and estimates the nets that it changes from the incremental global route.
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
+lap start_incremental
+
+# ECO_SETUP_MAX_ITERATIONS and ECO_HOLD_MAX_BUFFER_PERCENT bound the repair for a trial on a database whose
+# timing is far off. Hold repair stops with RSZ-0060 once it has spent the buffer budget; under a set budget
+# that is the intended end, and the buffers inserted so far stay.
+set setup_options {}
+if {[info exists ::env(ECO_SETUP_MAX_ITERATIONS)]} {
+  lappend setup_options -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
+}
+repair_timing -setup -setup_margin 0.0 -verbose {*}$setup_options
+lap repair_setup
+
+# Hold is repaired with 50 ps to spare, since the changed nets are timed on estimates and sign-off's
+# extraction differs from the kit's rules.
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_MAX_BUFFER_PERCENT)]} {
+  lappend hold_options -max_buffer_percent $::env(ECO_HOLD_MAX_BUFFER_PERCENT)
+}
+set hold_budget_spent 0
+if {[catch {repair_timing -hold -hold_margin 0.05 -verbose {*}$hold_options} message]} {
+  if {![info exists ::env(ECO_HOLD_MAX_BUFFER_PERCENT)] || ![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  set hold_budget_spent 1
+  puts "WARNING: hold repair spent the buffer budget of $::env(ECO_HOLD_MAX_BUFFER_PERCENT)% (ECO_HOLD_MAX_BUFFER_PERCENT)"
+}
+lap repair_hold
+lappend slacks {*}[corner_slacks estimated_after_repair]
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new, resized and moved cells are legalized.
+set cells_repaired [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq [dict get $cells_repaired $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source flow/column.tcl
+column_regions
+puts "cells moved out of the calendar column after the ECO: [clear_column_crossings 16]"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+lap detailed_placement
+
+# CHANGED NETS
+set cells_after [cell_states]
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    if {$old eq $state} continue
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      incr resized
+    } else {
+      incr moved
+    }
+  } else {
+    incr added
+  }
+  dict set touched $name 1
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+
+set pins_after [net_pins]
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set differs [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$differs} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched [[$iterm getInst] getName]]} {
+        set differs 1
+        break
+      }
+    }
+  }
+  if {$differs} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "cells added $added, resized $resized, moved $moved, removed $removed; nets to reroute [llength $changed]"
+
+set end_options [list -congestion_report_file $build/reports/eco_congestion.rpt]
+if {[info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+  lappend end_options -allow_congestion
+}
+global_route -end_incremental {*}$end_options
+
+# A changed net without guides would be left unrouted by the detailed router.
+set unguided 0
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    puts "no route guides: [$net getName]"
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "$unguided changed nets have no route guides after the incremental global route"
+}
+lap end_incremental
+
+# FILL
+set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that the ECO
+# did not touch. The wires of those nets are taken out as well and the route is run again.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
+}
+set access_retries 0
+set access_nets 0
+proc route {} {
+  global block route_options access_retries access_nets
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route {*}$route_options]} message]} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0 || $attempt >= 2} {
+      error $message
+    }
+    incr access_retries
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      if {$slash < 0} {
+        set net [[$block findBTerm $pin] getNet]
+      } else {
+        set net [[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]]
+        set net [$net getNet]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr access_nets
+      }
+      puts "DRT-1231 on $pin: wire of [$net getName] taken out"
+    }
+  }
+}
+route
+lap detailed_route
+
+# ANTENNA REPAIR
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+proc diode_count {} {
+  global block diode
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $diode} {
+      incr count
+    }
+  }
+  return $count
+}
+set diodes_before [diode_count]
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set round 0
+while {$round < $rounds && [check_antennas] > 0} {
+  incr round
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $fill
+  check_placement -verbose
+  global_connect
+  route
+}
+set diodes_added [expr {[diode_count] - $diodes_before}]
+lap antenna_repair
+
+# RESULTS
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+extract $build/9_2_eco.spef
+lappend slacks {*}[corner_slacks extracted_after]
+report_corners $build/reports/eco_timing.txt "after the ECO, extracted parasitics"
+lap extract_after
+
+set out [open $build/reports/eco.txt w]
+puts $out [join $slacks "\n"]
+puts $out "cells_added $added"
+puts $out "cells_resized $resized"
+puts $out "cells_moved $moved"
+puts $out "cells_removed $removed"
+puts $out "hold_buffer_budget_spent $hold_budget_spent"
+puts $out "nets_rerouted [llength $changed]"
+puts $out "pin_access_retries $access_retries"
+puts $out "pin_access_nets_rerouted $access_nets"
+puts $out "antenna_rounds $round"
+puts $out "antenna_diodes_added $diodes_added"
+puts $out "router_violations $violations"
+puts $out "antenna_nets $antennas"
+foreach {step seconds} $step_times {
+  puts $out "time_s $step $seconds"
+}
+close $out
+
+# An ECO whose route is dirty stops here, unless ROUTE_WITH_OVERFLOW is set, as in the route stage.
+if {$violations > 0 || $antennas > 0} {
+  write_db $build/9_2_eco_failed.odb
+  set message "the ECO's detailed route left $violations violations and $antennas antenna nets"
+  if {![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+    error $message
+  }
+  puts "WARNING: $message; going on because ROUTE_WITH_OVERFLOW is set"
+}
+write_db $build/9_2_eco.odb
