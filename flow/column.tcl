@@ -175,21 +175,37 @@ proc split_column_nets {buffer_cell} {
 
 # TIE CELLS
 # Each tie cell drives one pin. The column rules and repair move its load, and a tie left behind had
-# crossed a whole channel (up to 780 um). Every tie goes back beside its load before legalization.
+# crossed a whole channel (up to 780 um). Every tie goes back beside its load before legalization, and
+# one that holds a macro pin goes just outside the macro's edge at the pin.
 proc place_ties_at_loads {} {
   set block [ord::get_db_block]
   set reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}]
-      if {abs($x - [lindex [$inst getLocation] 0]) + abs([$box yMin] - [lindex [$inst getLocation] 1]) > $reach} {
-        $inst setLocation $x [$box yMin]
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        set pin [$iterm getBBox]
+        set outline [$load getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+        if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+          set y [expr {[$outline yMin] - [$master getHeight]}]
+        } else {
+          set y [$outline yMax]
+        }
+      } else {
+        set box [$load getBBox]
+        set x [expr {[$box xMin] - [$master getWidth]}]
+        set y [$box yMin]
+      }
+      lassign [$inst getLocation] tie_x tie_y
+      if {abs($x - $tie_x) + abs($y - $tie_y) > $reach} {
+        $inst setLocation $x $y
         incr moved
       }
       break

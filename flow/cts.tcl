@@ -208,7 +208,8 @@ repair_design
 
 # COLUMN RULES AFTER REPAIR
 # Legalization puts some cells from the column's west edge a few microns into a channel, so the rules
-# run a second time on the legal placement.
+# run a second time on the legal placement. What the first round's moves cost is repaired in between
+# (setup -0.826 ns and hold -0.586 ns at slow without it).
 foreach pass {1 2} {
   puts "cells moved out of the calendar column after repair, pass $pass: [clear_column_crossings 16]"
   puts "tie cells moved beside their loads: [place_ties_at_loads]"
@@ -220,6 +221,11 @@ foreach pass {1 2} {
   puts "tree nets split after repair: $split_nets, with $split_buffers buffers"
   estimate_parasitics -placement
   detailed_placement
+  if {$pass == 1} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 10
+    repair_timing -hold -hold_margin 0.05
+  }
 }
 optimize_mirroring
 check_placement -verbose
