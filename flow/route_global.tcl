@@ -105,6 +105,19 @@ puts $out "removed_farther_than_20um $removed"
 close $out
 check_placement -verbose
 
+# MACRO OBSTRUCTIONS
+# The SRAM's abstract leaves Metal4 open between its own stripes and Metal2 open in places, and R2's
+# router crossed the last calendar there, shorting 296 times to its supply pins. Both layers are closed
+# over every macro, but for a 1 um strip along each edge, where the Metal2 pins are reached.
+set edge [expr {round(1.0 * $dbu)}]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_create $block [$tech findLayer Metal2] [$box xMin] [expr {[$box yMin] + $edge}] \
+    [$box xMax] [expr {[$box yMax] - $edge}]
+}
+
 # GLOBAL ROUTE
 # Signals and clocks use Metal2 to Metal5, and Metal1 serves pin access only. Metal2 is kept sparse,
 # since crowding it slows the detailed router most. At 0.65 on Metal2 and 0.5 on Metal3 the calendar
