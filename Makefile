@@ -358,11 +358,13 @@ SIGNOFF_RUN := build/signoff/dornie_tmx
 SIGNOFF_JOBS ?= 8
 
 # The pass must reach a verdict however dirty, so the route stages go on past overflow and router
-# violations, which then stand in their reports and in the sign-off's routing checks. The repair on
-# global-route parasitics is left out, since on an overflowing route it ran for 35 minutes without
-# converging, and the detailed router stops after 16 passes.
+# violations, which then stand in their reports and in the sign-off's routing checks. The repair and
+# the antenna repair on the global route are left out, since on an overflowing route the first ran for
+# 35 minutes without converging (R2) and the second's reroute of 2,874 nets after 370 diodes for 13
+# (R3). Antennas are then repaired in the detailed route's rounds, and the router stops after 16 passes.
 signoff: export ROUTE_WITH_OVERFLOW = 1
 signoff: export GROUTE_REPAIR = 0
+signoff: export GROUTE_ANTENNA = 0
 signoff: export DROUTE_END_ITER = 16
 OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-report pin-order-check check-floorplan
 .PHONY: signoff
