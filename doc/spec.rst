@@ -769,7 +769,10 @@ Clocks and modes
   out of them, and no chain ends on a synchronizer's first stage. The flow adds
   ``scan_in_N`` and ``scan_out_N``.
 - The clock trunks from the root through the second buffer level are at least
-  twice the minimum width.
+  twice the minimum width. The router reaches each pin at the pin's own width,
+  so a narrower stub inside a cell on the net, or within 2 um of one of the
+  net's pins, is pin access and is not held to the rule, as a non-default rule
+  tapers at its pins.
 
 
 Floorplan
@@ -853,6 +856,16 @@ synthesized cell area with scan flops plus the ten macros fills 52% of the core.
   the tree, each tree buffer moves into its sinks' channel, or west of the
   column when its sinks lie in several. Scan chains take the column one channel
   at a time. A net then enters a channel only through its west end.
+- A clock gate counts its gated clock's registers among its loads, so it stands
+  in their channel or at the column's west edge. The tree builder's gated roots
+  are held to 8 loads like every other tree net. Each tie cell is put back beside
+  its load after every move, and a tie on a macro pin just outside the macro's
+  edge at the pin. The rules run again after the tree's last repair and its
+  legalization.
+- Routing is closed on Metal4 over every macro, and on Metal2 but for a 1 um
+  strip along each edge where the pins are, because the SRAM's abstract leaves
+  gaps there that a router would otherwise take across it (run R2 shorted 296
+  times to a calendar's supply stripes that way).
 - The scripts find macros and pins by query. The floorplan check in CI holds the
   placed design to the utilization, halos, pin sides, macro orientations, scan
   chains and routing layers above.

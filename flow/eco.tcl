@@ -2,6 +2,18 @@ set corners {slow fast}
 source flow/kit.tcl
 source flow/corners.tcl
 
+# EXTRACTION SESSION
+# Extraction rewrites the routed wires and drops the router's patches. A detailed route after it stopped
+# with DRT-1010 (non-orthogonal wire) on untouched nets, so the routed block is extracted in a second
+# session of this script, from the database on disk.
+if {[info exists ::env(ECO_EXTRACT_TO)]} {
+  read_db $build/9_route.odb
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(ECO_EXTRACT_TO)
+  exit
+}
+
 read_db $build/9_route.odb
 read_clocked_constraints
 source $platform/setRC.tcl
@@ -58,16 +70,10 @@ proc net_pins {} {
 
 # EXTRACTED PARASITICS
 # The kit's rules serve both corners, as in the final stage.
-define_process_corner -ext_model_index 0 nominal
-proc extract {spef} {
-  global corners platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+exec env ECO_EXTRACT_TO=$build/9_2_eco_before.spef openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $build/9_2_eco_before.spef
 }
-extract $build/9_2_eco_before.spef
 set slacks [corner_slacks extracted_before]
 lap extract_before
 
@@ -80,35 +86,26 @@ set pins_before [net_pins]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 lap start_incremental
 
-# ECO_SETUP_MAX_ITERATIONS and ECO_HOLD_MAX_BUFFER_PERCENT bound the repair for a trial on a database whose
-# timing is far off. Hold repair stops with RSZ-0060 once it has spent the buffer budget; under a set budget
-# that is the intended end, and the buffers inserted so far stay.
-set setup_options {}
-if {[info exists ::env(ECO_SETUP_MAX_ITERATIONS)]} {
-  lappend setup_options -max_iterations $::env(ECO_SETUP_MAX_ITERATIONS)
-}
-repair_timing -setup -setup_margin 0.0 -verbose {*}$setup_options
+# Setup is repaired by sizing and pin swaps alone. Both moves that rebuild a net's tree from its global
+# route failed on this routed block: rebuffering stopped with RSZ-0074 on a net whose guides miss one of
+# its pins, and buffer removal crashed in the resizer (signal 11 in stitchTrees).
+# ECO_SETUP_REPAIR_TNS and ECO_HOLD_MARGIN bound the repair for a trial on a database whose timing is far
+# off. The hold repair takes every failing endpoint in one pass, whatever -max_iterations or
+# -max_buffer_percent say, so only a lower margin shortens it.
+set repair_tns [expr {[info exists ::env(ECO_SETUP_REPAIR_TNS)] ? $::env(ECO_SETUP_REPAIR_TNS) : 100}]
+repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -verbose
 lap repair_setup
 
 # Hold is repaired with 50 ps to spare, since the changed nets are timed on estimates and sign-off's
 # extraction differs from the kit's rules.
-set hold_options {}
-if {[info exists ::env(ECO_HOLD_MAX_BUFFER_PERCENT)]} {
-  lappend hold_options -max_buffer_percent $::env(ECO_HOLD_MAX_BUFFER_PERCENT)
-}
-set hold_budget_spent 0
-if {[catch {repair_timing -hold -hold_margin 0.05 -verbose {*}$hold_options} message]} {
-  if {![info exists ::env(ECO_HOLD_MAX_BUFFER_PERCENT)] || ![string match *RSZ-0060* $message]} {
-    error $message
-  }
-  set hold_budget_spent 1
-  puts "WARNING: hold repair spent the buffer budget of $::env(ECO_HOLD_MAX_BUFFER_PERCENT)% (ECO_HOLD_MAX_BUFFER_PERCENT)"
-}
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 lap repair_hold
 lappend slacks {*}[corner_slacks estimated_after_repair]
 
@@ -212,6 +209,17 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
+# CLOCK PORT NETS
+# In a trial ECO the router took the wire off the pin of clk and pclk, the trunk nets that start at a port,
+# and reported no violation for the open. Those nets are routed whole, as in the route stage.
+set port_trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]] == 0 || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr port_trunks
+}
+puts "clock port nets routed whole: $port_trunks"
+
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that the ECO
 # did not touch. The wires of those nets are taken out as well and the route is run again.
@@ -222,7 +230,7 @@ if {[info exists ::env(DROUTE_END_ITER)]} {
 }
 set access_retries 0
 set access_nets 0
-proc route {} {
+proc route_changed_nets {} {
   global block route_options access_retries access_nets
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {tee -variable output [list detailed_route {*}$route_options]} message]} {
@@ -249,7 +257,7 @@ proc route {} {
     }
   }
 }
-route
+route_changed_nets
 lap detailed_route
 
 # ANTENNA REPAIR
@@ -274,27 +282,46 @@ while {$round < $rounds && [check_antennas] > 0} {
   filler_placement $fill
   check_placement -verbose
   global_connect
-  route
+  route_changed_nets
 }
 set diodes_added [expr {[diode_count] - $diodes_before}]
 lap antenna_repair
 
 # RESULTS
+# The database is written before extraction, which drops the router's patches, and takes its final name
+# once the reports are out.
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
-extract $build/9_2_eco.spef
+write_db $build/9_2_eco_unchecked.odb
+define_process_corner -ext_model_index 0 nominal
+tee -variable extraction [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+
+# A net that extraction cannot trace from a terminal has lost the wire at its pin, and its SPEF entry would
+# stop read_spef (STA-1670).
+set untraced [regexp -all -inline -line {RCX-0114\] Net \d+ (\S+) does not start} $extraction]
+if {[llength $untraced] > 0} {
+  file rename -force $build/9_2_eco_unchecked.odb $build/9_2_eco_failed.odb
+  error "the ECO's route left [expr {[llength $untraced] / 2}] nets without a wire from their terminal:\
+    [join [lmap {line net} $untraced {set net}] {, }]"
+}
+write_spef $build/9_2_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/9_2_eco.spef
+}
 lappend slacks {*}[corner_slacks extracted_after]
 report_corners $build/reports/eco_timing.txt "after the ECO, extracted parasitics"
 lap extract_after
 
 set out [open $build/reports/eco.txt w]
 puts $out [join $slacks "\n"]
+puts $out "setup_repair_tns_percent $repair_tns"
+puts $out "hold_margin_ns $hold_margin"
 puts $out "cells_added $added"
 puts $out "cells_resized $resized"
 puts $out "cells_moved $moved"
 puts $out "cells_removed $removed"
-puts $out "hold_buffer_budget_spent $hold_budget_spent"
 puts $out "nets_rerouted [llength $changed]"
+puts $out "clock_port_nets_rerouted $port_trunks"
 puts $out "pin_access_retries $access_retries"
 puts $out "pin_access_nets_rerouted $access_nets"
 puts $out "antenna_rounds $round"
@@ -308,11 +335,11 @@ close $out
 
 # An ECO whose route is dirty stops here, unless ROUTE_WITH_OVERFLOW is set, as in the route stage.
 if {$violations > 0 || $antennas > 0} {
-  write_db $build/9_2_eco_failed.odb
   set message "the ECO's detailed route left $violations violations and $antennas antenna nets"
   if {![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+    file rename -force $build/9_2_eco_unchecked.odb $build/9_2_eco_failed.odb
     error $message
   }
   puts "WARNING: $message; going on because ROUTE_WITH_OVERFLOW is set"
 }
-write_db $build/9_2_eco.odb
+file rename -force $build/9_2_eco_unchecked.odb $build/9_2_eco.odb

@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/kit.tcl
 source flow/corners.tcl
 
-read_db $build/9_route.odb
+read_db $build/9_2_eco.odb
 read_clocked_constraints
 global_connect
 

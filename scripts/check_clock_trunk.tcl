@@ -50,8 +50,10 @@ foreach port {clk pclk} {
 # SEGMENT WIDTHS
 # Each routed segment's width is read from its drawn shape. Vias and the router's patches are not
 # segments and are not judged. The detailed router reaches a cell's Metal1 pin through an access stub
-# at the pin's own width, so a narrow segment that lies wholly inside the outline of a cell on the net
-# is pin access: it is counted and listed, and does not fail the net.
+# at the pin's own width, so a narrow segment that lies wholly inside the outline of a cell on the net,
+# or within a taper of 2 um around one of the net's pins, is pin access: it is counted and listed, and
+# does not fail the net. R2's access stubs reached 1.9 um beyond their pin.
+set taper [expr {round(2.0 * $dbu)}]
 set shape_of [odb::dbWirePathShape]
 set path [odb::dbWirePath]
 foreach entry $trunk {
@@ -90,9 +92,14 @@ foreach entry $trunk {
               [$shape yMin] >= [$cell yMin] && [$shape yMax] <= [$cell yMax]} {
             set inside [[$iterm getInst] getName]
           }
+          set pin [$iterm getBBox]
+          if {[$shape xMin] >= [$pin xMin] - $taper && [$shape xMax] <= [$pin xMax] + $taper &&
+              [$shape yMin] >= [$pin yMin] - $taper && [$shape yMax] <= [$pin yMax] + $taper} {
+            set inside "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
         }
         if {$inside ne ""} {
-          lappend access "[$layer getName] width [um $width] length [um $long] inside $inside"
+          lappend access "[$layer getName] width [um $width] length [um $long] at $inside"
           continue
         }
         incr narrow_length $long
