@@ -169,8 +169,11 @@ VDD and 9.91 mV on VSS in the sign-off's own analysis. P11's floorplan, in which
 both history banks stand on the south edge and the 3W/4 south tap lies over bank
 1, dropped 9.65 mV (0.80%) on VDD and 9.61 mV on VSS in the sign-off's analysis
 of R2's layout, the worst VDD node at a hold buffer in the channel of calendars
-6 and 7. Its current density is not measured yet: ``make em-check`` reads the
-finished report of a whole sign-off run.
+6 and 7. R3's layout, on the same floorplan, dropped 9.58 mV (0.80%) on VDD at a
+filler at the west edge of the column (1812.2, 718.2 um) and 9.25 mV (0.77%) on
+VSS at a diode in the channel of calendars 6 and 7 (2108.4, 487.6 um), read by
+``make ir-report`` from its sign-off run. Its current density is read by ``make
+em-check`` from the finished report of that run (runs/, R3).
 
 Each tap's current at peak came out as follows.
 

@@ -148,6 +148,24 @@ compares placements with each other only.
      - 741
      - 314 router violations, 33 antenna nets
      - 110,394 cells without fill (tree, hold and repair buffers and diodes included)
+   * - P12
+     - 108335c with 150 um channels, probe
+     - global route
+     - -1.402 (tree, placement parasitics)
+     - -17.9
+     - +0.035 slow, -0.003 fast (tree)
+     - 0 (no extra iteration)
+     - not run
+     - die 2721.6 x 1814.4 um, 48.0%, under the 52% target
+   * - R3
+     - 108335c, resumed at d08d49c
+     - GDS, hand-off views and the whole sign-off (``make signoff``)
+     - -1.045 (flow extraction, slow)
+     - -23.6 (flow extraction, slow)
+     - -0.580 slow, -0.564 fast (flow extraction)
+     - 99
+     - 0 router violations, 0 antenna nets
+     - 65% of the core with macros
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -170,7 +188,9 @@ Records:
   followed R1's overflow.
 - *R2: second pass to layout*, P11 routed to GDS, with its clock-gate branch
   that the column split left slow.
+- *R3: third pass, one make signoff command*, the first pass from a clean
+  checkout, with a clean detailed route, and the channel width probe P12.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
-- The layout picture of the README shows the final database of R2, drawn by
+- The layout picture of the README shows the final database of R3, drawn by
   the layout picture scripts (``make picture``).

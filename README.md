@@ -9,9 +9,9 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-![dornie_tmx final layout of run R2](runs/layout_final.png)
+![dornie_tmx final layout of run R3](runs/layout_final.png)
 
-The picture shows the final database of R2, the second pass to layout (grey:
+The picture shows the final database of R3, the third pass to layout (grey:
 cells; blue outlines: the eight calendars in four facing pairs in the east
 column and the two history banks on the south edge; pink and blue stripes:
 TopMetal1 straps; red marks: the ten TopMetal2 supply taps). It is drawn by the
@@ -22,9 +22,10 @@ The design is **not signed off**. The RTL is frozen (see below).
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ gives each run's
-commit and record. CI (`make ci`) passed on a clean checkout of commit c896e5b
-with an empty HOME in 19 minutes; the commits after it change only documents,
-records and signoff/pending.
+commit and record. R3 is `make signoff` from a clean checkout of commit 108335c,
+resumed at d08d49c (runs/, R3). CI (`make ci`) passed on a clean checkout of
+commit 44bd9d6 with an empty HOME in 12 minutes; the commits after it change
+only documents, records and signoff/pending.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -38,17 +39,19 @@ records and signoff/pending.
 | die, 3:2 east-west | derived | 2619.54 x 1746.36 um (core 2584.80 x 1708.56) | P11 |
 | setup WNS, slow corner, placed, `func` and `mbist` | no worse than -0.35 ns | -0.119 ns (TNS -0.369 ns) | P11 |
 | after the clock tree, flow's repair view | | setup -0.295 ns at slow, hold +0.050 ns at fast after 3,878 hold buffers | P11 |
-| global route overflow | none | 741 after 30 iterations (R1: 32,044) | P11 |
-| detailed route violations | none | 314 (296 shorts, 18 spacing) and 33 nets over the antenna rule, route bounded to 8 passes and one antenna round (R1: 30,651 and 406) | R2 |
-| routed timing, flow's own extraction | setup at slow, hold at slow and fast | setup -4.640 ns (TNS -129.6), hold -3.050 ns slow, -2.005 ns fast | R2 |
-| clock skew and insertion, routed | measured | `clk` 1.51 to 6.26 ns at slow, from one gated BIST branch whose clock gate drives 0.5 pF (runs/, R2) | R2, flow report |
-| clock trunks, root through second level | at least twice minimum width | 4 of 9 trunk nets pass; 5 have a Metal2 stub at minimum width beside a cell pin | R2, `make check-trunk` |
-| scan shift through every chain, final netlist | pass | 18 of 18 chains | R2, `make scan-sim` |
-| four-state reset simulation, RTL and final netlist | no control output unknown | pass, RTL and final netlist | R2, `make reset-sim` |
-| memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R2, `make bist-sim` |
-| static IR drop per rail | 1.6% of 1.20 V (19.2 mV) | VDD 9.65 mV (0.80%) at `hold41941` (2110.8, 483.5 um), VSS 9.61 mV (0.80%) at (1811.0, 601.0 um); sign-off `ir` passes | R2, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | not run on a finished sign-off report; 84.5% of the allowed density at worst on the trial grid | doc/power_grid.rst |
-| whole sign-off | SIGNOFF PASS | R2's run had passed 21 groups (among them equiv, structure, crossings, gatesim, sdc, power, ir) and not yet reported routing, antenna, DRC, LVS, slack, clocks and electrical when this was written; R1 failed antenna, routing, electrical, slack, clocks and LVS (signoff/pending) | R1, R2 |
+| global route overflow | none | 99 after 30 iterations, at the mouths of the calendar channels (R2: 741, R1: 32,044) | R3 |
+| detailed route violations | none | 0 violations and 0 antenna nets after 5 passes and 3 antenna rounds (R2: 314 and 33) | R3 |
+| routed timing, flow's own extraction | setup at slow, hold at slow and fast | setup -1.045 ns (TNS -23.6), hold -0.580 ns slow, -0.564 ns fast (R2: -4.640, -3.050, -2.005) | R3 |
+| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.507 ns at slow (`func`, `mbist`), hold -0.695 ns at slow, -0.517 ns at fast | R3, `signoff` |
+| clock skew and insertion, routed | measured | `clk` 1.64 to 4.36 ns at slow (skew 2.73 ns), 0.73 to 1.89 ns at fast; `pclk` skew 0.044 ns | R3, `make clock-report` |
+| utilization, routed | measured | 64.9% of the core with macros, 55.5% of the core less the macros | R3, `make clock-report` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass, with pin access stubs within 2 um of a pin exempt | R3, `make check-trunk` |
+| scan shift through every chain, final netlist | pass | 18 of 18 chains | R3, `make scan-sim` |
+| four-state reset simulation, RTL and final netlist | no control output unknown | pass, RTL and final netlist | R3, `make reset-sim` |
+| memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R3, `make bist-sim` |
+| static IR drop per rail | 1.6% of 1.20 V (19.2 mV) | VDD 9.58 mV (0.80%) at (1812.2, 718.2 um), VSS 9.25 mV (0.77%) at (2108.4, 487.6 um); sign-off `ir` passes | R3, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | not yet read from R3 (`make em-check` needs the run's finished report); 84.5% of the allowed density at worst on the trial grid | doc/power_grid.rst |
+| whole sign-off | SIGNOFF PASS | R3: 22 groups pass; electrical, slack and clocks open (signoff/pending); antenna and LVS pass every check but fail on pending rows left from R1 and R2, since removed; DRC and routing had not reported when this was written | R3, `make signoff` |
 
 ## RTL freeze
 
@@ -83,30 +86,35 @@ Closed:
   pairs, history banks on the south edge, and placement rules that keep each
   net within one calendar channel or west of the column. Placed WNS -0.119 ns
   (target -0.35 ns), reset recovery +3.07 ns.
+- One `make signoff` from a clean checkout reaches the whole sign-off (R3, at
+  commit 108335c, resumed at d08d49c): a clean detailed route (0 violations,
+  0 antenna nets), and a sign-off in which LVS, antenna, equivalence, gate-level
+  simulation, crossings, grid, IR and power pass. Scan shift, the four-state
+  reset and BIST simulations and the pin order pass in the run, and the trunk
+  width check, as revised at 44bd9d6 to exempt pin access within 2 um of a
+  pin, passes on its final database.
+- An ECO stage on the routed block (flow/eco.tcl), run on a copy of R3's routed
+  database but not yet in a whole run.
 
 Open:
 
-- Routability is not closed. P11's global route still overflows by 741 after
-  30 iterations (R1: 32,044), at the mouths of the middle calendar channels and
-  over the last calendar, on nets that timing repair and legalization leave
-  between two channels after the column rules ran. R2's detailed route, bounded
-  to 8 passes and one antenna round, leaves 314 violations and 33 antenna nets.
-- The clock tree: the column split of gated clock nets left the clock gate of
-  calendar 3's BIST read registers driving 0.5 pF, so R2's extracted skew is
-  4.7 ns and its routed timing misses (setup -4.640 ns, hold -3.050 ns). The
-  trunk width check fails on 5 of 9 trunk nets (Metal2 stubs beside pins).
-- The repair on global-route parasitics did not converge in 35 minutes (setup
-  stuck at -2.002 ns on `A_DIN` of calendar 4, in parasitics 4 ns worse than the
-  placement estimate of the same path), so R2 had no timing repair after the
-  tree, and no ECO stage has been run on a routed database.
-- R2 was run stage by stage by hand in build/r2 from P11's databases (runs/,
-  R2), with a one-off renaming of nets before its final stage; `make signoff`
-  has not run as one command from a clean checkout.
-- The whole sign-off of R2 had not finished when this was written; the groups it
-  had reported are in runs/ (R2), and signoff/pending lists every known failure
-  with R1's and R2's figures. The EM check has not run on a finished sign-off
-  report, so P11's floorplan has no measured current density yet (design
-  review F3); its static drop is measured (R2).
+- Timing: R3's sign-off misses setup by 1.507 ns at slow (calendar 4's
+  `A_DIN[35]`) and hold by 0.695 ns at slow and 0.517 ns at fast, from 2.7 ns
+  of clock skew between the calendar channels' gated branches and the rest of
+  the tree. The ECO stage took the flow's routed figures from -1.045 to -0.779 ns
+  setup and -0.580 to +0.060 ns hold at slow (-0.049 ns at fast), on a copy of
+  R3's routed database; the sign-off has not been run on that database.
+- Clocks: port skew 1.189 ns at slow against 0.5, and one clock pin at 151.3 ps
+  against 150 at typical (R3).
+- Electrical limits: 169 pins over their slew limit at slow, 86 over their
+  capacitance limit and two buffers at a fanout of 26, on long nets after
+  routing; the flow has no electrical repair after the tree (R3).
+- Routability margin: the global route leaves 99 overflow at the channels'
+  mouths (the detailed route clears it). 150 um channels route with none, at
+  48% utilization against the specification's 52% (probe P12, runs/).
+- The sign-off's DRC and routing groups of R3 had not reported when this was
+  written, nor had the EM check, which reads the run's finished report.
+- signoff/pending lists every sign-off failure of R3 with its figure and cause.
 - The design is not signed off.
 
 The locked limits state a planned size of `cells = 64000`, twice the
