@@ -172,8 +172,12 @@ of R2's layout, the worst VDD node at a hold buffer in the channel of calendars
 6 and 7. R3's layout, on the same floorplan, dropped 9.58 mV (0.80%) on VDD at a
 filler at the west edge of the column (1812.2, 718.2 um) and 9.25 mV (0.77%) on
 VSS at a diode in the channel of calendars 6 and 7 (2108.4, 487.6 um), read by
-``make ir-report`` from its sign-off run. Its current density is read by ``make
-em-check`` from the finished report of that run (runs/, R3).
+``make ir-report`` from its sign-off run. ``make em-check`` on the same run finds
+one segment over the current-density budget: a Metal5 VDD strap over history
+bank 1 beside the south 3W/4 tap, at 1.254 mA/um against 1.200 mA/um (104.5%).
+The Metal4 stripe under it reaches 91.2%, and every via array stays under 30%.
+Bank 1's Metal5 straps take that tap's current over a few microns, so they need
+more width there (runs/, R3).
 
 Each tap's current at peak came out as follows.
 

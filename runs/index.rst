@@ -164,7 +164,7 @@ compares placements with each other only.
      - -23.6 (flow extraction, slow)
      - -0.580 slow, -0.564 fast (flow extraction)
      - 99
-     - 0 router violations, 0 antenna nets
+     - 0 router violations, 0 antenna nets; sign-off DRC clean
      - 65% of the core with macros
    * - F1
      - 9f822ce

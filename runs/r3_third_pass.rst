@@ -86,6 +86,12 @@ microns into a channel's mouth, whose wires leave through the mouth.
 Sign-off
 ========
 
+The verdict::
+
+    SIGNOFF FAIL dornie_tmx (not signed off): 22 passed; failed: routing, antenna,
+    drc, lvs, record; open: slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults
+
 ``make signoff`` ran ``signoff run signoff/dornie_tmx.toml -j 8`` on R3's final
 database and filled GDS, then the project's own checks. The first sign-off of
 the run was killed by the kernel when memory ran out (a second sign-off had been
@@ -116,8 +122,11 @@ checkout by ``make signoff``, whose stages were all up to date.
      - open: 15 of 24 items; port skew 1.189 ns at slow against 0.5, clock slew
        151.3 ps at typical on one pin against 150
    * - routing, drc
-     - not reported when this record was written (the kit's decks had run for
-       over 50 minutes)
+     - every check passes (the kit's decks on the filled GDS with the SRAMs
+       as black boxes, 5,784 s; density is not checked by the group); each
+       group fails only on its pending row from R1 and R2 (removed)
+   * - record
+     - error: runs/signoff.csv has no row for the block yet
 
 Worst paths of each mode, at the corner where each misses most:
 
@@ -144,8 +153,12 @@ the run's commit failed 4 of 9 nets on pin access stubs; the check as revised
 at 44bd9d6 passes all 9 on the same database and fails on it with the ``clk``
 trunk redrawn at default width (``tests/trunk/narrow_trunk.tcl``, 46 segments).
 ``make ir-report`` on the run's voltage files gives 9.58 mV (0.80%) on VDD and
-9.25 mV (0.77%) on VSS. The EM check reads the run's report.json, which was not
-written when this record was.
+9.25 mV (0.77%) on VSS. ``make em-check`` fails on one segment: a Metal5 VDD
+strap beside the south 3W/4 tap, over history bank 1, carries 7.5 mA over 6 um,
+1.254 mA/um against the 1.200 mA/um that 60% of the LEF limit allows (104.5%);
+the next worst is a Metal4 segment at the same tap (91.2%) and no via array
+exceeds 30%. That tap feeds bank 1's Metal5 straps through a TopVia1 array of
+66 cuts, so the next pass widens the Metal5 straps over the banks at the taps.
 
 Channel width probe (P12)
 =========================

@@ -50,8 +50,8 @@ only documents, records and signoff/pending.
 | four-state reset simulation, RTL and final netlist | no control output unknown | pass, RTL and final netlist | R3, `make reset-sim` |
 | memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R3, `make bist-sim` |
 | static IR drop per rail | 1.6% of 1.20 V (19.2 mV) | VDD 9.58 mV (0.80%) at (1812.2, 718.2 um), VSS 9.25 mV (0.77%) at (2108.4, 487.6 um); sign-off `ir` passes | R3, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | not yet read from R3 (`make em-check` needs the run's finished report); 84.5% of the allowed density at worst on the trial grid | doc/power_grid.rst |
-| whole sign-off | SIGNOFF PASS | R3: 22 groups pass; electrical, slack and clocks open (signoff/pending); antenna and LVS pass every check but fail on pending rows left from R1 and R2, since removed; DRC and routing had not reported when this was written | R3, `make signoff` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | 104.5% of the allowed density on one Metal5 VDD strap segment beside the south 3W/4 tap (1.254 mA/um against 1.200); the next worst is Metal4 at 91.2%, every via array under 30% | R3, `make em-check` |
+| whole sign-off | SIGNOFF PASS | R3: SIGNOFF FAIL. 22 groups pass; electrical, slack and clocks open (signoff/pending); routing, antenna, DRC and LVS pass every check and fail only on pending rows left from R1 and R2, since removed; record has no row in runs/signoff.csv yet | R3, `make signoff` |
 
 ## RTL freeze
 
@@ -88,8 +88,9 @@ Closed:
   (target -0.35 ns), reset recovery +3.07 ns.
 - One `make signoff` from a clean checkout reaches the whole sign-off (R3, at
   commit 108335c, resumed at d08d49c): a clean detailed route (0 violations,
-  0 antenna nets), and a sign-off in which LVS, antenna, equivalence, gate-level
-  simulation, crossings, grid, IR and power pass. Scan shift, the four-state
+  0 antenna nets), and a sign-off in which routing, DRC, LVS and antenna pass
+  every check, as do equivalence, gate-level simulation, crossings, grid, IR
+  and power. Scan shift, the four-state
   reset and BIST simulations and the pin order pass in the run, and the trunk
   width check, as revised at 44bd9d6 to exempt pin access within 2 um of a
   pin, passes on its final database.
@@ -112,8 +113,11 @@ Open:
 - Routability margin: the global route leaves 99 overflow at the channels'
   mouths (the detailed route clears it). 150 um channels route with none, at
   48% utilization against the specification's 52% (probe P12, runs/).
-- The sign-off's DRC and routing groups of R3 had not reported when this was
-  written, nor had the EM check, which reads the run's finished report.
+- Current density: one Metal5 strap segment of VDD beside the south 3W/4 tap,
+  over history bank 1, is at 104.5% of the allowed density (R3, `make
+  em-check`).
+- The record check: runs/signoff.csv has no row yet, so R3's verdict is FAIL
+  rather than OPEN, together with the four stale pending rows.
 - signoff/pending lists every sign-off failure of R3 with its figure and cause.
 - The design is not signed off.
 
