@@ -1,6 +1,6 @@
-=======================================
+========================================
 R3: third pass, one make signoff command
-=======================================
+========================================
 
 R3 is the first pass run as one ``make signoff`` from a clean checkout, with an
 empty build folder, at commit 108335c. The global route's antenna repair was
@@ -79,7 +79,7 @@ minutes. The sign-off target now leaves antennas to the detailed route's rounds
 (``GROUTE_ANTENNA=0``), as it already left out the repair on global-route
 parasitics.
 
-The crossings of the column fell from 75 nets (P11's tree) to 63 (60 data, 2
+The crossings of the column fell from 75 nets (P11's global route) to 63 (60 data, 2
 scan hops, 1 tree net), nearly all of them cells that legalization put a few
 microns into a channel's mouth, whose wires leave through the mouth.
 
@@ -133,8 +133,9 @@ Worst paths of each mode, at the corner where each misses most:
 - ``func`` and ``mbist``, setup, slow: ``g_output[4].u_output.insert_cycle[0]``
   to calendar 4's ``A_DIN[35]``, -1.507 ns. The last buffer (``place25739``,
   buf_2) drives 393 fF at a 1.23 ns transition, and the path holds two hold
-  delay cells (``hold42466``, ``hold42800``) that the tree's repair put there
-  against the SRAM's early clock.
+  delay cells (``hold42466``, ``hold42800``) that the tree's repair put there,
+  since the SRAM's clock (2.86 ns) arrives after that of the register feeding
+  it (2.63 ns).
 - ``func``, ``mbist`` and ``scan_shift``, hold, slow: ``trigger_merged`` to
   ``release_merged`` of output 5, -0.695 ns.
 - ``func``, ``mbist`` and ``scan_shift``, hold, fast: the scan hop from
@@ -142,8 +143,9 @@ Worst paths of each mode, at the corner where each misses most:
   (``SCD``), -0.517 ns.
 - ``scan_shift`` has no setup miss (40 ns clocks).
 
-The project's own checks, run by the first ``make signoff`` after its killed sign-off: scan shift through all
-18 chains on the final netlist (longest 797 flops), the four-state reset
+The project's own checks, run by the first ``make signoff`` after its killed
+sign-off: scan shift through all 18 chains on the final netlist (longest 797
+flops), the four-state reset
 simulation (RTL and final netlist) and the BIST simulation (clean run done in
 5,131 cycles; the planted stuck cell gives fail mask 0000100000) pass, as do the
 pin order and the floorplan check (46 of 46). ``make clock-report`` gives
@@ -169,7 +171,8 @@ iteration (140 s), against 99 after 30 iterations at 130 um, but the column
 then sets a die of 2721.60 x 1814.40 um and a floorplan utilization of 48.0%,
 under the specification's 52% (the floorplan check holds 52 +- 2). At 130 um
 the channels carry 440 to 500 nets across their mouths in the placed design
-(the channels of calendars 4 and 5 and of 6 and 7), about 80% of the tracks that Metal3 and Metal5 give 130 um.
+(the channels of calendars 4 and 5 and of 6 and 7), about 80% of the tracks
+that Metal3 and Metal5 give 130 um.
 
 Diagnosis and next fix
 ======================
@@ -182,8 +185,7 @@ clock tree, all three in the calendar channels.
   registers add a clock gate, its root and one or two mouth buffers on top, up to
   4.36 ns, while the history banks' SRAM clocks arrive at 1.64 ns. That gives the
   port skew of 1.19 ns, the hold misses on scan hops and merges within a channel,
-  and the setup misses into the SRAM inputs (the SRAM is clocked from its own
-  buffer near the top of the tree). The next pass builds the column's branches
+  and the hold delay cells that then cost setup on the SRAM inputs. The next pass builds the column's branches
   from one balanced trunk per channel, with the gate at the mouth, and checks the
   channel registers' arrivals against the port registers' mean before routing.
 - Electrical limits break after routing on long nets that the placement
@@ -191,8 +193,8 @@ clock tree, all three in the calendar channels.
   (1.92 ns at the pin), and flops drive up to 382 fF on the release records.
   The ECO stage gets a ``repair_design`` round ahead of its timing repair.
 - The ECO stage (commit 44bd9d6) is not part of this run. Run on a copy of R3's
-  routed database, in the flow's extraction (4 threads, 89 minutes, most of it in the
-  detailed route and one antenna round)::
+  routed database, in the flow's extraction (4 threads, 89 minutes, most of it
+  in the detailed route and one antenna round)::
 
       slow extracted_before  setup_wns_ns -1.045 setup_tns_ns -23.627 hold_wns_ns -0.580
       fast extracted_before  setup_wns_ns  1.596                      hold_wns_ns -0.564
