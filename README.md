@@ -45,7 +45,7 @@ only documents, records and signoff/pending.
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.507 ns at slow (`func`, `mbist`), hold -0.695 ns at slow, -0.517 ns at fast | R3, `signoff` |
 | clock skew and insertion, routed | measured | `clk` 1.64 to 4.36 ns at slow (skew 2.73 ns), 0.73 to 1.89 ns at fast; `pclk` skew 0.044 ns | R3, `make clock-report` |
 | utilization, routed | measured | 64.9% of the core with macros, 55.5% of the core less the macros | R3, `make clock-report` |
-| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass, with pin access stubs within 2 um of a pin exempt | R3, `make check-trunk` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass, with pin access stubs within 2 um of a pin exempt (the check as revised at 44bd9d6; the run's own version failed 4 of 9 on such stubs) | R3, `make check-trunk` |
 | scan shift through every chain, final netlist | pass | 18 of 18 chains | R3, `make scan-sim` |
 | four-state reset simulation, RTL and final netlist | no control output unknown | pass, RTL and final netlist | R3, `make reset-sim` |
 | memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R3, `make bist-sim` |
