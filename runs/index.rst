@@ -159,7 +159,8 @@ compares placements with each other only.
      - die 2721.6 x 1814.4 um, 48.0%, under the 52% target
    * - R3
      - 108335c, resumed at d08d49c
-     - GDS, hand-off views and the whole sign-off (``make signoff``)
+     - GDS, hand-off views and the whole sign-off (``make signoff``), SIGNOFF
+       OPEN on its rerun with the renewed pending list
      - -1.045 (flow extraction, slow)
      - -23.6 (flow extraction, slow)
      - -0.580 slow, -0.564 fast (flow extraction)

@@ -92,6 +92,12 @@ The verdict::
     drc, lvs, record; open: slack, clocks, electrical; not applicable: frozen,
     rebuilt, levels, faults
 
+With the pending list renewed from those figures (the four stale rows
+removed), ``signoff run signoff/dornie_tmx.toml -j 8 --record`` was run again on
+the same database in the same checkout, and wrote runs/signoff.csv::
+
+    SIGNOFF OPEN dornie_tmx (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 ``make signoff`` ran ``signoff run signoff/dornie_tmx.toml -j 8`` on R3's final
 database and filled GDS, then the project's own checks. The first sign-off of
 the run was killed by the kernel when memory ran out (a second sign-off had been
@@ -126,7 +132,8 @@ checkout by ``make signoff``, whose stages were all up to date.
        as black boxes, 5,784 s; density is not checked by the group); each
        group fails only on its pending row from R1 and R2 (removed)
    * - record
-     - error: runs/signoff.csv has no row for the block yet
+     - error: runs/signoff.csv had no row for the block yet (written by the
+       rerun below)
 
 Worst paths of each mode, at the corner where each misses most:
 

@@ -51,7 +51,7 @@ only documents, records and signoff/pending.
 | memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R3, `make bist-sim` |
 | static IR drop per rail | 1.6% of 1.20 V (19.2 mV) | VDD 9.58 mV (0.80%) at (1812.2, 718.2 um), VSS 9.25 mV (0.77%) at (2108.4, 487.6 um); sign-off `ir` passes | R3, `make ir-report` |
 | supply current density | under 60% of the LEF DC limit at 1.25 times peak | 104.5% of the allowed density on one Metal5 VDD strap segment beside the south 3W/4 tap (1.254 mA/um against 1.200); the next worst is Metal4 at 91.2%, every via array under 30% | R3, `make em-check` |
-| whole sign-off | SIGNOFF PASS | R3: SIGNOFF FAIL. 22 groups pass; electrical, slack and clocks open (signoff/pending); routing, antenna, DRC and LVS pass every check and fail only on pending rows left from R1 and R2, since removed; record has no row in runs/signoff.csv yet | R3, `make signoff` |
+| whole sign-off | SIGNOFF PASS | R3, rerun on the same database with the renewed pending list and `--record`: SIGNOFF OPEN, every group passes but electrical, slack and clocks, which are on the pending list. R3's own `make signoff`: SIGNOFF FAIL, on four pending rows left from R1 and R2 for groups that now pass, and no runs/signoff.csv row | R3, `make signoff`, `signoff run --record` |
 
 ## RTL freeze
 
@@ -116,8 +116,6 @@ Open:
 - Current density: one Metal5 strap segment of VDD beside the south 3W/4 tap,
   over history bank 1, is at 104.5% of the allowed density (R3, `make
   em-check`).
-- The record check: runs/signoff.csv has no row yet, so R3's verdict is FAIL
-  rather than OPEN, together with the four stale pending rows.
 - signoff/pending lists every sign-off failure of R3 with its figure and cause.
 - The design is not signed off.
 
