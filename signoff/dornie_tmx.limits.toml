@@ -65,3 +65,11 @@ load_ff = 15
 [[goal]]
 figure = "bench_triggers_per_kcycle"
 min = 2000
+
+# OUTLINE
+# The die at RTL freeze: 2619.54 x 1746.36 um, 3:2 east-west, from the synthesized cell area with scan
+# flops and the ten macros at 52% utilization of the core.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4574700
