@@ -384,7 +384,8 @@ def history_case(depth):
 # ROUTING
 
 def routing_case(depth):
-    case = Case("routing", "input masks, code match, multicast, deskew, offset, refusal reasons and flags")
+    case = Case("routing", "input masks, code match, multicast, deskew, offset, refusal reasons and flags; "
+                           "every bit of every port's deskew")
     case.write(HORIZON, 200)
     case.write(input_mask(0), 0x003)
     case.write(match(0), 0xF010)
@@ -460,7 +461,31 @@ def routing_case(depth):
     clear = 1000
     case.timed_write(clear, flags(6), 0x5)
     case.event(clear + 200, 6, idle_judge(clear + 200) + 5, 0, 0x86)
-    case.end = clear + 300
+
+    # Deskew on every port, in two rounds. The second round writes the complement of the first, so every
+    # bit of every DESKEW register is set for one record and clear for another, and the sign bit takes
+    # both the largest positive and negative shifts.
+    rounds = []
+    start = clear + 300
+    for round_index, code_base in enumerate((0xB0, 0xC0)):
+        values = []
+        for port in range(12):
+            pattern = (0x5555, 0x3333, 0x0F0F, 0x00FF)[port % 4]
+            turn = port // 4
+            value = (pattern << turn | pattern >> (16 - turn)) & 0xFFFF
+            if round_index:
+                value ^= 0xFFFF
+            case.timed_write(start + 32 * port, deskew(port), value)
+            values.append(value)
+        cycle = start + 32 * 12 + 40
+        for port in range(12):
+            deskewed = ((idle_judge(cycle) + 60) << 6) + 5 * port + 3
+            sent = deskewed - model.signed(values[port], 16)
+            event = case.event(cycle, port, sent >> 6, sent & 63, code_base + port)
+            rounds.append((event, values[port], deskewed))
+            cycle += 8
+        start = cycle + 120
+    case.end = start
 
     _, expected = run(case, depth)
     port_deskew = {1: 130, 3: -70}
@@ -492,7 +517,19 @@ def routing_case(depth):
         assert fired_at(expected, time >> 6, 3, time & 63, event["code"]), event
     assert not any(t[3] == too_close["code"] for t in expected["triggers"])
     assert register(expected, flags(10)) == 0x4
-    assert register(expected, accepted(10)) == 3 and register(expected, refused(10)) == 1
+    assert register(expected, accepted(10)) == 3 + 2 and register(expected, refused(10)) == 1
+
+    for port in range(12):
+        values = [value for event, value, _ in rounds if event["port"] == port]
+        assert len(values) == 2 and values[0] ^ values[1] == 0xFFFF
+        assert register(expected, deskew(port)) == values[1]
+    for event, value, deskewed in rounds:
+        assert (event["time"] + model.signed(value, 16)) & model.TIME_MASK == deskewed
+        outputs = {3: [3, 2], 5: [3, 5]}.get(event["port"], [3])
+        for output in outputs:
+            time = deskewed + output_offset.get(output, 0)
+            assert fired_at(expected, time >> 6, output, time & 63, event["code"]), (event, output)
+        assert len([t for t in expected["triggers"] if t[3] == event["code"]]) == len(outputs), event
     return case, expected
 
 
