@@ -7,8 +7,8 @@ through it and recomputing its budgets. Each fault below was shown with a failin
 case and then fixed in the architecture, which the specification takes over. The
 last column names the testbench run, RTL assertion or flow check that covers the
 case. The results of the testbench runs are given in *Dornie-TMX verification*,
-section Runs. The flow checks (placed timing and the floorplan check) have no
-recorded result yet.
+section Runs. Flow results in the last column are from run R3 (*R3: third
+pass, one make signoff command*) unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,9 @@ recorded result yet.
        ``A_MEN`` setup figure is corrected.
      - The assertion ``phase_table`` in ``tmx_output``, which checks every
        calendar's commands against the phase table in every slot,
-       ``+test=workload`` with no lost or repeated trigger, and placed timing of
-       the merge path at the slow corner.
+       ``+test=workload`` with no lost or repeated trigger, and timing of the
+       merge path at the slow corner. After routing this path misses: run R3's
+       sign-off gives -1.507 ns on calendar 4's ``A_DIN[35]``, which is open.
    * - R3
      - At ``STAGE_DEPTH`` 1 with port p sending to output p mod 8, one credit
        was held for 8 cycles and outputs 4 to 7 got an insert only every other
@@ -66,7 +67,8 @@ recorded result yet.
      - ``+test=sync``: ``ev_sync`` in mid-traffic followed by events at small
        times, and an idle gap longer than ``DEAD`` followed by a legal event. The
        idle-gap check passes with or without the expiry, so the 2^25-cycle case
-       itself is not covered.
+       itself is not covered. ``+test=dead`` catches an expiry that comes early,
+       on every port.
    * - R5
      - The bridge caught the acknowledge just before a main reset cleared it and
        the read data, so the read completed OKAY with zero data. In the mirror
@@ -117,7 +119,9 @@ recorded result yet.
        per macro.
      - moderate
      - Figures corrected. Channels of about 60 um with halo, and logic that need
-       not sit at the pins placed west of the column.
+       not sit at the pins placed west of the column. The channels were later
+       replaced by one 130 um channel for each pair of calendars (T4), and the
+       crossbar distance corrected again to about 3,100 um (F4).
      - Placed timing at the slow corner and the floorplan check in CI.
 
 A second review of the revised architecture found four more cases.
@@ -154,8 +158,8 @@ A second review of the revised architecture found four more cases.
        so they could see its change in different cycles, and no mode timed its
        paths.
      - One ``tmx_sync``, with everything after it driven from registers. The
-       input is timed in every mode, and the mode's case value is set after the
-       synchronizer.
+       input is timed in every mode. No case value is set on the BIST mode, so
+       ``func`` and ``mbist`` time the same paths.
      - Fixed in the design, covered by ``+test=bist_then_traffic``.
    * - 4
      - After BIST the history's fill and drain counts were left as they were, so
@@ -165,8 +169,8 @@ A second review of the revised architecture found four more cases.
        swap) while it owns the macros.
      - Fixed in the design, covered by ``+test=bist_then_traffic``.
 
-The placed trial runs led to three further changes of the architecture. They
-were made from the run reports and have not had a separate review of their own.
+The trial runs led to four further changes of the architecture. They were made
+from the run reports and have not had a separate review of their own.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +201,27 @@ were made from the run reports and have not had a separate review of their own.
        5,500 of it over the banks.
      - The banks stand on the south core edge, the south pins move east of them,
        and each channel holds only its own macros' pin cells as a placement group.
+       The channel groups were dropped again in run P9, and the south pins moved
+       west of the vector strip with T4.
      - Global route of run P7 (runs/).
+   * - T5
+     - The plan counted about 10,600 flip-flops and 22,000 other cells, about
+       32,000 instances. Each port's judge needs two 32-bit and two 26-bit
+       subtractions with their compares, about 2,000 cells, and each crossbar
+       column a 48-bit 12:1 select, about 700, so the ports and columns alone
+       need about 29,600 cells besides their flip-flops. The first synthesis
+       gave 50,431 cells at ``STAGE_DEPTH`` 2 (run S1), and run R3's synthesis
+       of the frozen RTL gives 70,572, or 67,772 after scan replacement.
+     - ``STAGE_DEPTH`` is set to 1, since the depth changes area only and the
+       workload reaches 2,000 at every depth. The planned size is corrected to
+       about 68,000 instances, unit by unit in *Dornie-TMX specification*,
+       section Sizes, and the outline follows the synthesized cell area. The
+       locked ``cells`` setting stays at 64,000, twice the first estimate, which
+       the corrected size exceeds.
+     - The floorplan check holds the utilization at 52 +- 2% (run R3: 51.8%).
+       The sign-off's size check passes (run R3: 67,770 cells against its bound
+       of 96,000, 1.5 times the setting). No check holds the netlist to
+       64,000.
 
 R1, the first full pass, overflowed its global route by 32,044, and the floorplan
 was changed for it (*Dornie-TMX specification*, section Floorplan). The new
@@ -224,6 +248,8 @@ and that section alone, before any run of it was read. Its findings:
        by side on the south edge facing north; the south pins west of the
        vector strip.
      - Global route of P11 and its successors (runs/); the floorplan check in CI.
+       Run R3's global route leaves 99 overflow at the channels' mouths after 30
+       iterations, and its detailed route ends with no violation.
    * - F1
      - The column, the band and a bank fix 1,601 um of the core's height, while
        the die height follows the cell area. With 3% less cell area the band
@@ -231,7 +257,8 @@ and that section alone, before any run of it was read. Its findings:
      - moderate
      - The floorplan keeps a least core height from the stack (1,691 um), and
        the band's least height (90 um) is set with the other sizes.
-     - ``flow/floorplan.tcl``; the floorplan check (``logger_band``).
+     - ``flow/floorplan.tcl``; the floorplan check (``logger_band``, 107.54 um
+       in run R3).
    * - F2
      - Both banks' ``A_DIN`` come from one 56-bit record register, so bank 1's
        data runs about 800 um, and the band's group held only bank 1's pin
@@ -247,7 +274,10 @@ and that section alone, before any run of it was read. Its findings:
      - moderate
      - The IR and EM figures are taken again from the sign-off run of the new
        floorplan.
-     - The sign-off's ir check and ``make em-check`` on the new layout.
+     - The sign-off's ir check and ``make em-check`` on the new layout. In run
+       R3 the drop is 9.58 mV on VDD and passes, but ``make em-check`` fails at
+       104.5% of the allowed density on a Metal5 VDD strap beside the south
+       3W/4 tap, over bank 1. It is open.
    * - F4
      - The worst crossbar distance is about 3,100 um (port 11 to column 0), not
        2,500, and the channel contents left out the BIST read registers.

@@ -72,6 +72,13 @@ Units
      - ``g_output[k].u_output``
      - offset add, window guard, calendar read-modify-write with merge, prefetch,
        clear, fire, counters
+   * - ``tmx_adder``
+     - ``u_deskew_adder`` in each port
+     - 32-bit deskew add
+   * - ``tmx_counter``
+     - two in each port, four in each output, ``u_missed_counter`` in the
+       history
+     - 32-bit event counter
    * - ``tmx_sram``
      - ``g_calendar[k].u_calendar``, ``u_history_bank_0``, ``u_history_bank_1``
      - wrapper of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (instance ``u_macro``)
@@ -102,6 +109,10 @@ Units
    * - ``tmx_clock_gate``
      - several
      - wrapper of ``sg13g2_slgcp_1``, test enable from ``scan_en``
+
+The adder and the counters are units of their own because synthesis maps each
+unit for speed only on its longest path. Inside a larger unit they became ripple
+chains (runs P7 and P10).
 
 The SRAM wrapper ties ``A_DLY`` high, ``A_BM`` and ``A_BIST_BM`` to all ones and
 ``A_BIST_CLK`` to ``clk``. Every write is a whole word. Clock gates serve
@@ -782,11 +793,14 @@ The outline is a 3:2 rectangle, long side east-west, sized so that the
 synthesized cell area with scan flops plus the ten macros fills 52% of the core.
 
 - Each macro is 784.48 by 118.78 um, 93,180 um2, so the ten take 931,800 um2.
-- The cells are about 0.9 mm2 by estimate. The scan flops are about 10,500 of
+- The plan estimated the cells at about 0.9 mm2: about 10,500 scan flops of
   63.5 um2 (``sg13g2_sdfrbpq_1``), 0.67 mm2, and about 22,000 other cells at
-  about 10 um2 add 0.22 mm2.
-- The core is then (0.9 + 0.93) / 0.52 = 3.5 mm2, about 2,300 by 1,530 um. The
-  first synthesis fixes the cell area, and with it the outline and die size.
+  about 10 um2, 0.22 mm2. That gave a core of (0.9 + 0.93) / 0.52 = 3.5 mm2,
+  about 2,300 by 1,530 um.
+- R3's synthesis gives 1,357,235 um2 after scan replacement: 13,603 scan flops
+  take 0.86 mm2 and 54,169 other cells 0.49 mm2 (section Sizes). The core is
+  then (1.357 + 0.932) / 0.52 = 4.40 mm2. On rows and sites the floorplan makes
+  it 2,584.80 by 1,708.56 um (51.8%), in a die of 2,619.54 by 1,746.36 um.
 
 .. code-block:: text
 
@@ -995,20 +1009,100 @@ ports and registers*.
   cycle.
 - The two vector stages are one full cycle apart, across about 1,500 um.
 
-The distances and the hold cell count above are planned figures. The slack of
-each path at the slow and fast corners comes from placement and routing, and none
-has been recorded yet.
+The distances and the hold cell count above are planned figures. R3's clock tree
+stage added 3,956 and then 409 hold buffers. R3's sign-off misses setup by
+1.507 ns at the slow corner on the merged ``A_DIN`` path of calendar 4, and hold
+by 0.695 ns, from clock skew and long nets in the calendar channels (*R3: third
+pass, one make signoff command*, section Sign-off).
 
 
 Sizes
 =====
 
-- About 10,400 to 10,600 flip-flops. The estimate is 400 per port at
-  ``STAGE_DEPTH`` 2, 600 per output with its column, 288 in the vector stages and
-  about 700 in the rest, which sums to 10,588.
-- About 22,000 other cells, near 32,000 instances in all before hold repair.
-- ``STAGE_DEPTH`` was planned at 2. The RTL sets it to 1, which takes one FIFO
-  entry (a 48-bit record and an 8-bit pending mask) per port off the estimate
-  above.
+The plan estimated about 10,600 flip-flops and 22,000 other cells, about 32,000
+instances before hold repair. Only the flip-flops were estimated by unit: 400
+per port at ``STAGE_DEPTH`` 2, 600 per output with its column, 288 in the vector
+stages and about 700 in the rest, 10,588 in all. ``STAGE_DEPTH`` is 1, which
+takes one FIFO entry of 56 bits per port off that figure.
 
-These counts are estimates. The measured counts come from synthesis.
+The estimate was low by more than half. R3's synthesis (commit 108335c, the
+frozen RTL with the adder unit) gives 70,572 standard cells, 13,611 of them
+flip-flops. Scan replacement removes the 2,800 buffers and delay cells that
+synthesis leaves, which gives 67,772 cells with 13,603 scan flops (the eight
+flops of the reset synchronizers stay plain). The planned size is therefore
+corrected to about 68,000 instances before the clock tree and hold repair. The
+flip-flops came out 29% over the plan and the other cells about two and a half
+times over it.
+
+The table compares the plan with R3's synthesized netlist unit by unit. The
+synthesized counts are printed by ``scripts/unit_cells.py`` from the flat
+netlist (``python3 scripts/unit_cells.py build/flow/1_synth.v``), and the reasons
+are taken from the netlist's register names and the RTL. A unit's count includes
+its counters, adders and clock gates, and the buffers that synthesis left in it,
+among them those in front of the output pins that it drives (308 in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - unit
+     - planned
+     - synthesized (R3)
+     - reason for the difference
+   * - ``tmx_port``, 12
+     - 400 flip-flops each, 344 at ``STAGE_DEPTH`` 1
+     - 3,276 cells each (port 0: 3,284), 549 flip-flops
+     - The judge's arithmetic was not counted: the cycle difference, which counts
+       down while a record waits, the differences to the last accepted time and
+       for its expiry, and their compares with ``LEAD``, ``HORIZON`` and
+       ``DEAD``, about 2,000 cells (run S1). The deskew add (``tmx_adder``) and
+       two event counters (121 cells each) come on top. Three copies
+       of ``now`` and three registered differences, 168 flip-flops, were added
+       for placed timing (runs P2 and P3).
+   * - ``tmx_xbar_column``, 8
+     - with the output
+     - 782 cells each, 77 flip-flops
+     - The 48-bit 12:1 select of the granted record, about 700 cells, was not
+       counted (run S1).
+   * - ``tmx_output``, 8
+     - 600 flip-flops each, with its column
+     - 1,790 cells each, 463 flip-flops
+     - The flip-flops are under the plan (540 with the column). The four event
+       counters (484 cells), the offset add, the window difference, the merge and
+       the fire selection were not counted.
+   * - ``tmx_regfile``
+     - about 700 flip-flops for this and the next three rows together
+     - 6,130 cells, 1,333 flip-flops
+     - The read path was not counted. Each unit's word is held for the second
+       read cycle (672 flip-flops, *Dornie-TMX design review*, T1) after a
+       choice among the counters and configuration words of twenty units. The
+       configuration registers take 592 flip-flops.
+   * - ``tmx_mbist``
+     -
+     - 1,639 cells, 695 flip-flops
+     - The 64-bit compare register beside each of the ten macros (640
+       flip-flops) and its compare were not counted.
+   * - ``tmx_history``
+     -
+     - 2,080 cells, 271 flip-flops
+     - Not estimated apart. The logger chooses one 56-bit record among eight
+       outputs, and the two 64-bit read registers take 128 flip-flops.
+   * - ``tmx_timebase``, ``tmx_apb_bridge`` and seven synchronizers
+     -
+     - 393 cells, 116 flip-flops
+     - Small control logic, not a cause of the difference.
+   * - ``tmx_vector_stage``, 2
+     - 288 flip-flops
+     - 288 flip-flops and 144 buffers
+     - The buffers drive ``vec_out``.
+   * - total
+     - 10,588 flip-flops and about 22,000 other cells
+     - 70,572 cells (two tie cells among them) with 13,611 flip-flops, and
+       67,772 cells after scan replacement
+     -
+
+The specification's locked ``cells`` setting is 64,000, twice the first
+estimate, and is meant as a ceiling. The corrected size is above it: 67,772
+cells after scan replacement and 70,572 as synthesized (R3). The sign-off's size
+check reads the setting as a planned size and passes up to 1.5 times it
+(96,000), so it does not flag this (R3: 67,770 cells, buffers and ties aside).

@@ -8,7 +8,18 @@ and predict the result in the testbench. Six replay directed cases that a
 reference model wrote beforehand, and compare every handshake, trigger, counter
 and history word with what the model expects. The model and the cases are
 written from the *Dornie-TMX specification* and *Dornie-TMX ports and
-registers*, not from the RTL.
+registers*, not from the RTL. The sign-off runs this testbench on the RTL and
+on the netlists, and measures its coverage and mutants.
+
+Two more testbenches serve our own simulations, ``tb/reset_x_tb.sv`` for the
+four-state reset on the RTL and a netlist, and ``tb/bist_sim_tb.sv`` for memory
+BIST on a netlist. ``tests/cases/`` holds the directed cases and
+``tests/trunk/`` a bad input for the clock-trunk check.
+
+Figures name their run. R3 is ``make signoff`` from a clean checkout of commit
+108335c, resumed at d08d49c, on the frozen RTL with the adder unit (commit
+e829860). CI passed on a clean checkout of commit 44bd9d6, and its function
+checks gave the same figures as R3's.
 
 
 Reference model
@@ -140,11 +151,13 @@ Runs
 ====
 
 Each run starts from a main reset. The runs together must finish in under 40
-seconds. Every run also checks the two RTL assertions, ``phase_table`` in
-``tmx_output`` and ``staging_keeps_record`` in ``tmx_port``. All twelve runs
-passed in the run ``so_verif``
-(``signoff run signoff/dornie_tmx.toml --only lock,design,bench --out build/so_verif -j 4``),
-in 2.6 s of simulation together.
+seconds. Every run also checks the three RTL assertions, ``phase_table`` in
+``tmx_output`` and ``staging_keeps_record`` and ``ahead_tracks_now`` in
+``tmx_port``. The last holds the port's copies of ``now`` in step whenever a
+record enters the deskewed stage. In R3 the sign-off's bench group passed all
+twelve runs on the RTL, in 2.3 s of simulation together, and its gate-level
+group passed the same twelve on the synthesized and the final netlist, each from
+three random start states and from all ones (24 of 24).
 
 In every run the testbench checks each port's ``ev_ready`` in every cycle in
 which the port must be held. These are the cycles of the main reset and of the
@@ -393,19 +406,18 @@ cycles apart, so no insert is dropped, merged or overflows.
 Every output takes one insert per slot, so 2,000 is the ceiling. The unit test
 of throughput repeats the first two patterns over a shorter window at each
 depth. On the RTL, ``make bench-depths`` builds the testbench at ``STAGE_DEPTH``
-1, 2 and 3, and ``+test=workload`` and ``+test=depth_pattern`` each printed
+1, 2 and 3. On a clean export of commit 6f0b3aa, the frozen RTL with the adder
+unit, ``+test=workload`` and ``+test=depth_pattern`` each passed and printed
 2,000 at every depth.
 
 
 Coverage
 ========
 
-The run ``so_cov``
-(``signoff run signoff/dornie_tmx.toml --only coverage --out build/so_cov -j 4``)
-measures line and branch coverage of the RTL over all runs, with the instances
-of a module counted as one. The first row is from the RTL before the register
-reads, the crossbar select and the logger's missed count were retimed, so the
-totals differ.
+The sign-off's coverage group measures line and branch coverage of the RTL over
+all twelve runs, with the instances of a module counted as one. The first row is
+from an earlier RTL, before the register reads, the crossbar select and the
+logger's missed count were retimed, so the totals differ.
 
 .. list-table::
    :header-rows: 1
@@ -413,12 +425,12 @@ totals differ.
    * - runs
      - lines
      - branches
-   * - eleven, nothing excluded
+   * - eleven, nothing excluded, earlier RTL
      - 97.9% (668 of 682)
      - 96.9% (250 of 258)
-   * - twelve, 9 points excluded
-     - 100% (684 of 684)
-     - 100% (251 of 251)
+   * - twelve, 9 of 341 points excluded (R3)
+     - 100% (654 of 654)
+     - 100% (239 of 239)
 
 Two gaps were closed by tests. The BIST mode of 2 and 4 cycles at the end of
 ``+test=mbist`` ends it while ``tmx_mbist`` waits to take the macros and in its
@@ -426,35 +438,33 @@ idle cycle before March C-, and case ``dead`` fills a slot whose second entry is
 due first. The rest is excluded in ``signoff/dornie_tmx.toml``, each with its
 reason:
 
-- the default arm of the BIST state machine, since the state register only
-  ever holds one of the seven named states,
-- a BIST compare that finds a mismatch, which needs a faulty macro. The
-  testbench may not reach inside the design, so the memory BIST simulation below
-  plants the fault instead,
+- the default arm of the BIST state machine (1 point), since the state register
+  only ever holds one of the seven named states,
+- a BIST compare that finds a mismatch (2 points), which needs a faulty macro.
+  The testbench may not reach inside the design, so the memory BIST simulation
+  below plants the fault instead,
 - three places in the staging FIFO of ``tmx_port`` that only a ``STAGE_DEPTH``
-  above 1 reaches (the pointer wrap and an entry that is not the head). ``make
-  bench-depths`` runs ``+test=workload`` and ``+test=depth_pattern`` at depths 2
-  and 3, without coverage.
+  above 1 reaches (6 points, the pointer wrap and an entry that is not the
+  head). ``make bench-depths`` runs ``+test=workload`` and
+  ``+test=depth_pattern`` at depths 2 and 3, without coverage.
 
 
 Mutants
 =======
 
-The run ``so_mut``
-(``signoff run signoff/dornie_tmx.toml --only mutants --out build/so_mut -j 4``)
-draws 30 mutants over all modules and 20 more in control logic. With the
-carry-save deskew stage in the RTL it caught 26 of 30 and 18 of 20 before case
-``dead`` was added, and 27 of 30 and 18 of 20 after it, the last on the present
-RTL. Three of the control mutants were proved equivalent and replaced. Each
-mutant in the table below was also put into a copy of the present RTL by hand
-and run through all twelve runs.
+The sign-off's mutants group draws 30 mutants over all modules and 20 more in
+control logic, and must catch 85% and 70% of them. In R3, and in CI on commit
+44bd9d6, it caught 26 of 30 (86.7%) and 18 of 20 (90%). Three control mutants
+were proved equivalent and replaced. On the frozen RTL before the adder unit the
+draw caught 27 of 30 and 18 of 20. Each mutant in the table below that cannot
+be observed was also put by hand into a copy of that RTL and run through all
+twelve runs.
 
-On the RTL before that change, ``~record_accepted`` stuck at 1 in
-``last_expired`` survived on port 3, because case ``routing`` checks that
-sequence on port 10 only. The present draw no longer holds it, so we checked it
-by hand on a copy of the present RTL that switches it on for one port at a time.
-``+test=dead`` failed for each of the twelve ports. Without it, only ports 6, 7
-and 10 (``routing``) and port 8 (``sync``) were caught.
+An earlier draw let ``~record_accepted`` stuck at 1 in ``last_expired`` survive
+on port 3, because case ``routing`` checks that sequence on port 10 only. We
+checked it by hand on a copy of the frozen RTL that switches it on for one port
+at a time. ``+test=dead`` failed for each of the twelve ports. Without it, only
+ports 6, 7 and 10 (``routing``) and port 8 (``sync``) were caught.
 
 .. list-table::
    :header-rows: 1
@@ -462,12 +472,21 @@ and 10 (``routing``) and port 8 (``sync``) were caught.
 
    * - survivor
      - outcome
+   * - bit 4 of the deskew stuck at 0 in ``tmx_adder``, port 0 (R3)
+     - Not caught, and reachable. ``DESKEW[0]`` is zero in every run and every
+       case, so no test sets that bit. Under this mutant a deskew on port 0
+       with bit 4 set would move each of that port's triggers by 16 fine steps,
+       which every run predicts. More generally a stuck-at-0 on any deskew bit
+       that is clear in every value a port is given survives, since the runs
+       give each port one value and the cases touch only ports 1 and 3. This is
+       an open miss. The testbench has not been changed for it.
    * - bit 20 of ``a & c`` inverted in ``add_three`` of
-       ``difference_to_judged``, port 6
+       ``difference_to_judged``, port 6 (earlier draw)
      - Killed by ``+test=dead``. G is judged in the cycle after F is accepted,
        so its difference comes from this adder, and the wrong carry adds 2^21
        fine steps and lets G through.
    * - ``cfg_dead[11]`` stuck at 1 in the expiry of ``last_expired``, port 10
+       (R3)
      - Cannot be observed. With bit 11 of ``DEAD`` clear it raises the expiry
        threshold by 2,048 fine steps, so the last accepted time expires 32
        cycles later, long before ``now`` wraps. An expired time lies more than
@@ -475,20 +494,21 @@ and 10 (``routing``) and port 8 (``sync``) were caught.
        changes a verdict. The same bit stuck at 0 or inverted, with bit 11 of
        ``DEAD`` set, expires A early and is killed by B in case ``dead``, which
        we checked by hand on port 10.
-   * - ``sram_addr[3]`` of output 7 inverted at ``A_ADDR`` of calendar 7
+   * - ``sram_addr[3]`` of output 7 inverted at ``A_ADDR`` of calendar 7 (R3)
      - Cannot be observed. Every functional access to the macro passes through
        the same pin, so the inversion only exchanges words. BIST uses
        ``A_BIST_ADDR``, writes every word before it reads it, and is followed
        by the sweep. This is the case of one address bit inverted at every
        access that the mutant check sets aside when its analysis finishes.
        With the inversion in a copy of the RTL, all twelve runs passed.
-   * - ``transport_valid`` never reset, outputs 3 and 4
+   * - ``transport_valid`` never reset, outputs 3 and 4 (R3)
      - Cannot be observed. The synchronized main reset stays low over at least
        one rising edge of ``clk``, because ``u_rst_sync_main`` releases it at
        the second edge after ``rst_n`` rises. At that edge the register takes
-       ``in_valid``, which the column holds low in reset. Before that edge ``hold`` is high, since ``sweep_busy`` resets
-       to 1, so no insert read is issued.
-   * - ``macros_taken_last`` never reset
+       ``in_valid``, which the column holds low in reset. Before that edge
+       ``hold`` is high, since ``sweep_busy`` resets to 1, so no insert read is
+       issued.
+   * - ``macros_taken_last`` never reset (R3)
      - Cannot be observed, for the same reason. Its input is the BIST mode or
        the BIST engine busy, both reset, and while the reset holds ``hold`` is
        high through ``sweep_busy`` whatever this register holds.
@@ -503,11 +523,11 @@ Four-state reset simulation
 
 ``make reset-sim`` runs ``scripts/reset_x_sim.py`` with Icarus Verilog 13 and
 the testbench ``tb/reset_x_tb.sv``, once on the RTL and once on ``NETLIST``
-with the kit's cell and SRAM models. Both resets start unknown and fall 1 ns
-in, with both clocks running and every input driven to a known value. They are
-released after 12 cycles of ``clk``, and the ports offer a record in every
-cycle. The testbench then checks, at every falling clock edge for 420 cycles
-and through five APB reads:
+(the final netlist by default) with the kit's cell and SRAM models. Both resets
+start unknown and fall 1 ns in, with both clocks running and every input driven
+to a known value. They are released after 12 cycles of ``clk``, and the ports
+offer a record in every cycle. The testbench then checks, at every falling clock
+edge for 420 cycles and through five APB reads:
 
 - that ``ev_ready``, ``trig_valid``, ``trig_fine``, ``trig_code``,
   ``mbist_done``, ``mbist_fail``, ``apb_pready``, ``apb_pslverr`` and
@@ -519,28 +539,22 @@ and through five APB reads:
   completes, and that some port takes a record after the sweep.
 
 Icarus cannot parse the RTL's concurrent assertions, so the script simulates a
-copy of the RTL without them. The Verilator runs keep them. A netlist's own
-inputs, the scan ports, are tied low and its own outputs left open.
-
-The figures below are from
-``make reset-sim FLOW_BUILD=build/verif_dev NETLIST=build/verif_dev/1_synth.v``,
-after ``make synth FLOW_BUILD=build/verif_dev`` on the present RTL. A netlist
-written after scan stitching, with 36 scan ports, passed the same way in 14 s.
-The times depend on the load of the machine, and a repeat of the netlist run
-took 27 s.
+copy of the RTL without them (three are left out). The Verilator runs keep them.
+A netlist's own inputs, the scan ports, are tied low and its own outputs left
+open.
 
 .. list-table::
    :header-rows: 1
 
-   * - design
+   * - design (R3)
      - result
      - vvp time
    * - RTL
      - 746 checks, no unknown, 3,408 handshakes
-     - 0.5 s
-   * - ``1_synth.v``
+     - 0.6 s
+   * - final netlist, 36 scan ports tied
      - 746 checks, no unknown, 3,408 handshakes
-     - 9.5 s
+     - 14.8 s
 
 The script was seen to fail on a copy of the RTL in which the reset of ``done``
 in ``tmx_mbist`` was deleted (``python3 scripts/reset_x_sim.py --rtl-dir COPY``).
@@ -563,42 +577,118 @@ clear and a zero fail mask.
 The script runs the same testbench a second time with ``+fault``, which holds
 bit 5 of word 37 of calendar 5's model at 1 after every clock edge. That run must
 fail with ``mbist_fail`` high and a fail mask with only bit 5 set, or the script
-fails. Both runs share one build and run side by side. The figures below are
-from ``make bist-sim FLOW_BUILD=build/verif_dev NETLIST=build/verif_dev/1_synth.v``
-and from ``python3 scripts/bist_sim.py`` on the RTL. The netlist written after
-scan stitching passed the same way.
+fails, so every run of the script also shows it failing on a bad input. Both
+runs share one build and run side by side.
 
 .. list-table::
    :header-rows: 1
 
-   * - design
+   * - design (R3)
      - run
      - result
      - vvp time
-   * - RTL
+   * - final netlist
      - clean
      - done 5,131 cycles after ``mbist_en``, fail 0
-     - 3 s
-   * - RTL
+     - 44 s
+   * - final netlist
      - stuck cell
-     - fail 342 cycles after ``mbist_en``, fail mask 0x020
-     - 3 s
-   * - ``1_synth.v``
-     - clean
-     - done 5,131 cycles after ``mbist_en``, fail 0
-     - 19 s
-   * - ``1_synth.v``
-     - stuck cell
-     - fail 342 cycles after ``mbist_en``, fail mask 0x020
-     - 20 s
+     - fail from cycle 342, fail mask 0000100000
+     - 47 s
 
-On the final netlist of run R1, ``10_final.v``, both simulations pass:
-``make reset-sim`` finds no unknown control output on the RTL or on the netlist
-(36 scan ports tied), and ``make bist-sim`` ends with done and no fail, while the
-stuck cell in calendar 5 gives fail mask 0000100000 (40 s of simulation each).
-The scan shift simulation passes all 18 chains on the same netlist
-(``make scan-sim``). The sign-off's own gate simulation of all twelve bench runs
-on that netlist passed as well.
+R1 and R2 passed both simulations on their final netlists in the same way.
+
+
+Own checks
+==========
+
+``make signoff`` runs these checks after the sign-off, and each runs on its own
+too. They cover what the sign-off does not measure. The last column says what
+each was seen to fail on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 33 24 28
+
+   * - target
+     - checks
+     - R3
+     - seen to fail on
+   * - ``scan-sim``
+     - Traces every chain of the final netlist from ``scan_in_N`` to
+       ``scan_out_N`` and shifts a random pattern through all chains at once
+       (Verilator). Each chain must return it after exactly its traced length.
+     - 18 of 18 chains, longest 797 flops
+     - None recorded. The script stops on a broken or doubled chain, a scan
+       flop in no chain and a missing tool.
+   * - ``reset-sim``
+     - Four-state reset, above.
+     - pass, RTL and final netlist
+     - An RTL copy without the reset of ``done`` in ``tmx_mbist``.
+   * - ``bist-sim``
+     - Memory BIST on the netlist, above.
+     - pass, stuck cell caught
+     - The planted stuck cell, in every run.
+   * - ``em-check``
+     - Current density of every grid segment and via array at 1.25 times peak
+       against 60% of the LEF DC limit, from the sign-off's current files.
+     - fails: 104.5% on a Metal5 VDD strap segment beside the south 3W/4 tap
+     - A copy of a run's folder with one current raised (111.1%, exit 1), a
+       coordinate replaced by a letter and a folder without current files
+       (exit 2, *Dornie-TMX power grid*), and R3's first sign-off folder, which
+       the killed run left without its report (exit 2).
+   * - ``ir-report``
+     - Names the node of largest static drop on each rail, from the sign-off's
+       voltage files. The sign-off's ir group judges the drop.
+     - VDD 9.58 mV (0.80%), VSS 9.25 mV (0.77%)
+     - A folder without voltage files, among them R3's first sign-off folder.
+   * - ``check-trunk``
+     - Every clock trunk net, from the root through the second buffer level, is
+       at least twice the minimum width, except pin access within 2 um of a
+       pin.
+     - 9 of 9 nets with the check as revised at 44bd9d6. The run's own version
+       failed 4 of 9 on pin access stubs.
+     - R2's and R3's databases with the ``clk`` trunk redrawn at default width
+       by ``tests/trunk/narrow_trunk.tcl``. Earlier versions also failed R1's
+       and R2's routes.
+   * - ``clock-report``
+     - Skew and insertion delay of each clock and the utilization, on the
+       hand-off database with its extracted parasitics. It has no limit of its
+       own. The sign-off's clocks group judges skew.
+     - ``clk`` skew 2.726 ns at slow and 1.158 ns at fast, ``pclk`` 0.044 ns,
+       64.9% utilization with macros
+     - None recorded. It stops on missing parasitics, a clock pin without a
+       propagated clock and a clock with no tree.
+   * - ``pin-order-check``
+     - The committed pin order against a fresh one from the routed database.
+     - pass
+     - None recorded.
+   * - ``check-floorplan``
+     - 47 items: utilization, aspect, macro places and orientations, channels,
+       halos, pin sides, taps, routing layers and scan chains.
+     - 46 pass and ``halo_cells`` is skipped, on the stitched global placement
+     - R1's placement, under the floorplan of P11 (commit 78c1b02).
+
+In R3 the floorplan check ran on the stitched global placement, which is its
+default, not on the routed database. There the item ``halo_cells`` is skipped,
+because 13 cells still lie over a macro until legalization, so the halos are
+held by the cut rows alone. CI runs the same check on the same database.
+
+
+Not run
+=======
+
+- The sign-off's equivalence compares the netlists with ``scan_en`` low only and
+  leaves the scan outputs out, so scan shift is checked by ``make scan-sim``
+  alone. Its crossing search leaves out ``scan_shift``.
+- ``make bench-depths`` is neither in ``make signoff`` nor in CI, and runs only
+  when started by hand (last on commit 6f0b3aa, section Throughput).
+- No sign-off and none of our own checks is recorded on the ECO stage's
+  database.
+- ``make bist-sim`` runs on a netlist only. On the RTL, BIST is run by the
+  bench's ``+test=mbist``, which cannot plant a fault.
+- The coverage exclusions at ``STAGE_DEPTH`` 2 and 3 are reached only by ``make
+  bench-depths``, which measures no coverage.
 
 
 Known gaps
@@ -615,3 +705,11 @@ Known gaps
   by the testbench's own runs and assertions, not against the model.
 - The model does not cover resets, BIST or the APB crossing. Those runs check
   against the testbench's own predictions.
+- Each port is given one deskew value in the testbench's runs, port 0 none, and
+  the cases change it on ports 1 and 3 only. A deskew bit that is clear in every
+  value a port is given is never exercised there, which is why the deskew adder
+  mutant of port 0 survives (section Mutants).
+- ``make scan-sim``, ``make clock-report`` and ``make pin-order-check`` have no
+  recorded run on a bad input.
+- The floorplan check holds the stitched global placement, not the routed
+  database, to the floorplan rules.
