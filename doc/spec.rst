@@ -785,6 +785,47 @@ Clocks and modes
   net's pins, is pin access and is not held to the rule, as a non-default rule
   tapers at its pins.
 
+Clock tree
+----------
+
+The tree of ``clk`` is built in three steps after placement.
+
+- The tree builder lays an H-tree over all 13,560 sinks with clusters of at most
+  8 sinks (the kit's fanout limit) and buffers every 250 um. Its sinks are the
+  registers, the 201 clock gates and the column rules' mouth buffers. The SRAM
+  clock pins are held off it.
+- Each clock gate moves to the head of its branch, beside the branch's first
+  buffer, so that the one-size gate cell drives a short wire. In R3 a gate drove
+  its branch's root over 0.2 pF, which cost 0.9 ns and a 1.26 ns transition.
+- Each SRAM gets a ``buf_8`` of its own from the lowest ungated net above its
+  read registers. The column rules split tree nets at the channel mouths and
+  hold every tree net to 8 loads.
+- The tree is then balanced by delay padding at the slow corner. For each tree
+  net, from the leaves up, a load whose subtree ends earlier than the latest of
+  its siblings by more than three quarters of a pad step gets a chain of
+  ``buf_4`` pad buffers at its input (one step is about 0.15 ns at slow). Only
+  delay is added, so the latest branch sets the insertion delay. Three rounds
+  measure the step again after legalization, and one more follows the tree's
+  last repair.
+- The SRAM clock pins are balanced to arrive 0.5 ns before the registers. The
+  SRAM holds its address and data 0.85 ns after its clock at slow (0.34 ns at
+  fast) and needs them up to 0.7 ns after it, so the early clock takes the hold
+  time that the input paths would otherwise need delay cells for, and gives the
+  read path the same time.
+
+Before routing, the flow reports each branch's arrivals at slow and fast
+(``cts_branches.txt``: the column regions, split into gated, free and SRAM
+sinks) and stops when a register on a port path lies more than 0.5 ns from the
+mean arrival of all registers, the sign-off's rule. Its list of port registers
+(1,077) and its figures agree with the sign-off's clock check on R3 (82 over,
+1.189 ns at worst). ``make clock-report`` writes the same table from the final
+database with its extracted parasitics.
+
+The tree builder's H-tree and the padding give about 3.5 ns of insertion at
+slow, well above the 2 ns that a tree designed from the floorplan with its own
+trunk would reach. Port budgets count from the mean arrival, so the insertion
+costs no port time, but it does cost power and on-chip variation.
+
 
 Floorplan
 =========
@@ -870,6 +911,11 @@ synthesized cell area with scan flops plus the ten macros fills 52% of the core.
   the tree, each tree buffer moves into its sinks' channel, or west of the
   column when its sinks lie in several. Scan chains take the column one channel
   at a time. A net then enters a channel only through its west end.
+- The cell that drives each calendar input pin is placed at the pin, just
+  outside the macro's edge in its channel, before the placement repair, which
+  then buffers the net into it. In R3 the calendars' write-data merge logic
+  stood west of the column and a ``buf_2`` at the mouth drove ``A_DIN[35]`` of
+  calendar 4 over 470 um (393 fF), R3's worst setup path.
 - A clock gate counts its gated clock's registers among its loads, so it stands
   in their channel or at the column's west edge. The tree builder's gated roots
   are held to 8 loads like every other tree net. Each tie cell is put back beside

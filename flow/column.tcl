@@ -213,3 +213,45 @@ proc place_ties_at_loads {} {
   }
   return $moved
 }
+
+# SRAM PIN DRIVERS
+# The global placer put the calendars' write-data merge logic west of the column, next to the rest of its
+# output unit, so that a buf_2 at the mouth drove A_DIN[35] of calendar 4 over 470 um (393 fF, 1.9 ns
+# slew, R3's worst setup path). The cell that drives each calendar input pin goes to the pin, just
+# outside the macro's edge in its channel, and the net into it is left to the repair that follows.
+proc place_macro_pin_drivers {} {
+  global column_x0
+  set block [ord::get_db_block]
+  set moved 0
+  foreach macro [$block getInsts] {
+    if {![regexp {^g_calendar} [$macro getName]] || ![[$macro getMaster] isBlock]} continue
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [clock_net [$iterm getNet]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set driver NULL
+      set others 0
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } elseif {[$term getInst] ne $macro} {
+          incr others
+        }
+      }
+      if {$others || $driver eq "NULL" || [$driver isFixed] || [[$driver getMaster] isBlock]} continue
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+      set master [$driver getMaster]
+      set pin [$iterm getBBox]
+      set x [expr {max(([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2, $column_x0)}]
+      if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+        set y [expr {[$outline yMin] - [$master getHeight]}]
+      } else {
+        set y [$outline yMax]
+      }
+      $driver setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -72,7 +72,7 @@ proc limit_clock_fanout {buffer_cell limit} {
   set added 0
   set buffers 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    if {[$net isSpecial] || ([$net getSigType] ne "CLOCK" && ![clock_net $net])} continue
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue

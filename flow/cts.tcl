@@ -196,6 +196,29 @@ puts "tree nets split at the calendar channels' mouths: $split_nets, with $split
 estimate_parasitics -placement
 detailed_placement
 
+# GATES AND BALANCE
+# The tree builder's own balance is lost to the column's splits, the fanout limit and the SRAM buffers,
+# and R3's clock gates drove their branches over long wires, so that the channels' gated registers were
+# clocked up to 2.7 ns after the history banks. The gates are driven first, then every tree net's loads
+# are padded to its latest, at slow, in rounds that measure the pad step again.
+source flow/clock_balance.tcl
+lassign [drive_clock_gates sg13g2_buf_8] moved buffered
+puts "clock gates moved to their branch head: $moved, given a driver: $buffered"
+detailed_placement
+read_clocked_constraints
+set pad_step 0.16
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set added [balance_clock clk slow $pad_step sg13g2_buf_4]
+  puts "clock balance round $round: $added pad buffers at a step of [format %.3f $pad_step] ns"
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  set pad_step [pad_step slow]
+}
+estimate_parasitics -placement
+report_clock_branches $build/reports/cts_branches_balanced.txt {slow fast} 0.5
+
 # TIMING REPAIR
 # Port budgets move with the tree, so the constraints are read again on the propagated clocks. Setup
 # repair is limited to the worst tenth of the failing endpoints, since the rest only cost run time. Hold
@@ -227,9 +250,17 @@ foreach pass {1 2} {
     repair_timing -hold -hold_margin 0.05
   }
 }
+
+# The column's second pass can add tree buffers, so the tree is balanced once more before it is judged.
+estimate_parasitics -placement
+puts "clock balance after repair: [balance_clock clk slow $pad_step sg13g2_buf_4] pad buffers"
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+if {[report_clock_branches $build/reports/cts_branches.txt {slow fast} 0.5]} {
+  error "port registers' clock arrivals spread further than 0.5 ns from the mean; see cts_branches.txt"
+}
 
 # CLOCK TRUNKS
 # The nets from each clock port through the second buffer level get twice the minimum width and spacing

@@ -91,6 +91,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 lap start_incremental
 
+# ELECTRICAL REPAIR
+# Nothing repaired slew, capacitance or fanout after the route (R3: 169 slew and 86 capacitance misses at
+# sign-off), so the design rules are repaired first, on the extracted parasitics of the nets left alone.
+tee -variable design_repair {repair_design -verbose}
+set design_repair_lines [regexp -all -inline -line {^\[INFO RSZ-00(?:3[4-9]|4\d)\].*$} $design_repair]
+lap repair_design
+
 # Setup is repaired by sizing and pin swaps alone. Both moves that rebuild a net's tree from its global
 # route failed on this routed block: rebuffering stopped with RSZ-0074 on a net whose guides miss one of
 # its pins, and buffer removal crashed in the resizer (signal 11 in stitchTrees).
@@ -225,9 +232,7 @@ puts "clock port nets routed whole: $port_trunks"
 # did not touch. The wires of those nets are taken out as well and the route is run again.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-if {[info exists ::env(DROUTE_END_ITER)]} {
-  lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
-}
+lappend route_options -droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 16}]
 set access_retries 0
 set access_nets 0
 proc route_changed_nets {} {
@@ -314,6 +319,9 @@ lap extract_after
 
 set out [open $build/reports/eco.txt w]
 puts $out [join $slacks "\n"]
+foreach line $design_repair_lines {
+  puts $out "repair_design $line"
+}
 puts $out "setup_repair_tns_percent $repair_tns"
 puts $out "hold_margin_ns $hold_margin"
 puts $out "cells_added $added"

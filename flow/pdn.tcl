@@ -122,9 +122,79 @@ foreach {edge fraction} {north 1/6 north 1/2 north 5/6 south 1/4 south 3/4} {
     odb::dbBox_create $pin $top2 $x0 $y0 $x1 $y1
     $pin setPlacementStatus FIRM
     set edge_y [expr {$edge eq "north" ? double([$die yMax]) / $dbu - 1.0 : 1.0}]
+    lappend tap_centers($net_name) [list [expr {($x0 + $x1) / 2}] $edge]
     lappend sources($net_name) [format {["TopMetal2", %.3f, %.2f]} [expr {($x0 + $x1) / 2.0 / $dbu}] $edge_y]
   }
 }
+
+# SRAM STRAPS UNDER THE TAPS
+# A tap's strap meets an SRAM's Metal5 strap of its net where the macro lies under the tap, and the solver
+# carries mesh current through the macro from there: R3's Metal5 VDD strap over bank 1 at the south 3W/4
+# tap took 16.3 mA from TopVia1 and 7.5 mA of it west over its 6 um, 104.5% of the allowed density.
+# Across 40 um either side of each tap's strap, the Metal5 straps of its net over a macro within 100 um
+# of the tap's edge are tripled in width, away from the other net's strap and inside the macro.
+set metal5 [$tech findLayer Metal5]
+set reach [expr {round(40.0 * $dbu)}]
+set reach_edge [expr {round(100.0 * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set net [$block findNet $net_name]
+  foreach tap $tap_centers($net_name) {
+    lassign $tap tap_x edge
+    set macro ""
+    foreach candidate [$block getInsts] {
+      if {![[$candidate getMaster] isBlock]} continue
+      set box [$candidate getBBox]
+      if {$tap_x < [$box xMin] || $tap_x > [$box xMax]} continue
+      set distance [expr {$edge eq "north" ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}]
+      if {$distance < $reach_edge && ($macro eq "" || $distance < $nearest_macro)} {
+        set macro $candidate
+        set nearest_macro $distance
+      }
+    }
+    if {$macro ne ""} {
+      set outline [$macro getBBox]
+      set straps {}
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+          if {[$box xMin] > $tap_x || [$box xMax] < $tap_x} continue
+          if {[$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} continue
+          lappend straps $box
+        }
+      }
+      foreach box $straps {
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach swire [[$block findNet $other] getSWires] {
+          foreach candidate [$swire getWires] {
+            if {[$candidate isVia] || [$candidate getTechLayer] ne $metal5} continue
+            if {[$candidate xMin] > $tap_x || [$candidate xMax] < $tap_x} continue
+            set distance [expr {([$candidate yMin] + [$candidate yMax]) / 2 - $center}]
+            if {$nearest eq "" || abs($distance) < abs($nearest)} {
+              set nearest $distance
+            }
+          }
+        }
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$nearest ne "" && $nearest > 0} {
+          set y0 [expr {max([$box yMin] - 2 * $height, [$outline yMin])}]
+          set y1 [$box yMax]
+        } else {
+          set y0 [$box yMin]
+          set y1 [expr {min([$box yMax] + 2 * $height, [$outline yMax])}]
+        }
+        set x0 [expr {max($tap_x - $reach, [$outline xMin])}]
+        set x1 [expr {min($tap_x + $reach, [$outline xMax])}]
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $metal5 $x0 $y0 $x1 $y1 STRIPE
+        incr widened
+      }
+    }
+  }
+}
+puts "SRAM straps widened under the taps: $widened"
 
 # The sign-off configuration feeds each net at these points, one at the die-edge end of each tap.
 foreach net_name {VDD VSS} {

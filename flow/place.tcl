@@ -27,6 +27,7 @@ foreach region [$block getRegions] {
 source flow/column.tcl
 column_regions
 puts "cells moved out of the calendar column: [clear_column_crossings 16]"
+puts "calendar pin drivers moved to their pins: [place_macro_pin_drivers]"
 puts "tie cells moved beside their loads: [place_ties_at_loads]"
 lassign [split_column_nets sg13g2_buf_4] split_nets split_buffers
 puts "nets split at the calendar channels' mouths: $split_nets, with $split_buffers buffers"

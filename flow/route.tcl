@@ -36,9 +36,9 @@ global_connect
 # DETAILED ROUTE
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
-if {[info exists ::env(DROUTE_END_ITER)]} {
-  lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
-}
+# R3's route was clean after 5 passes. A route still dirty after 16 does not converge, and the passes
+# after that only cost time, so it stops there and its violations stand in the report.
+lappend route_options -droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 16}]
 detailed_route {*}$route_options
 
 # ANTENNA REPAIR

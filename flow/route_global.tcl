@@ -126,8 +126,10 @@ foreach macro [$block getInsts] {
 # so Metal3 gives up less.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+
 set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 30}]
 tee -variable routing [list global_route -verbose -allow_congestion -congestion_iterations $iterations \
   -congestion_report_file $build/reports/groute_congestion.rpt -congestion_report_iter_step 10]
@@ -186,10 +188,10 @@ if {$overflow > 0 || $dropped > 0} {
 }
 
 # REPAIR ON ROUTED WIRES
-# Transitions are held to the same 1.0 ns as in placement, and timing is repaired as after the tree.
-# GROUTE_REPAIR=0 leaves the repair to the tree stage's, for a run that must reach a layout in bounded
-# time: on an overflowing route the hold repair here ran for over 15 minutes without converging.
-if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
+# The block is repaired after the tree on placement parasitics and in the ECO stage on extracted ones, not
+# here: on R2's route the hold repair ran for over 15 minutes without converging. GROUTE_REPAIR=1 turns it
+# on for a trial, with transitions held to the same 1.0 ns as in placement.
+if {[info exists ::env(GROUTE_REPAIR)] && $::env(GROUTE_REPAIR)} {
   estimate_parasitics -global_routing
   set_max_transition 1.0 [current_design]
   repair_design
@@ -202,16 +204,17 @@ if {![info exists ::env(GROUTE_REPAIR)] || $::env(GROUTE_REPAIR)} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt
 } else {
-  puts "WARNING: no repair on global route parasitics (GROUTE_REPAIR=0)"
+  puts "no repair on global route parasitics; the ECO stage repairs on extracted ones"
 }
 
 # ANTENNAS
-# GROUTE_ANTENNA=0 leaves the antenna rule to the detailed route's rounds: on an overflowing route the
-# incremental reroute of 4,195 nets after 699 diodes had not ended after 10 minutes.
-if {![info exists ::env(GROUTE_ANTENNA)] || $::env(GROUTE_ANTENNA)} {
+# Antennas are repaired on the detailed route's real wires, in its rounds and the ECO's (R3: none left
+# after three rounds). Here the incremental reroute after the diodes did not end in 13 minutes (R3).
+# GROUTE_ANTENNA=1 turns the repair on for a trial.
+if {[info exists ::env(GROUTE_ANTENNA)] && $::env(GROUTE_ANTENNA)} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 } else {
-  puts "WARNING: no antenna repair on the global route (GROUTE_ANTENNA=0)"
+  puts "no antenna repair on the global route; the detailed route's rounds repair them"
 }
 check_placement -verbose
 check_antennas -report_file $build/reports/groute_antennas.txt

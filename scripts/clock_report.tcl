@@ -165,3 +165,24 @@ close $out
 if {[llength $unbuilt]} {
   error "no clock tree for $unbuilt, so skew and insertion delay are not measured"
 }
+
+# BRANCHES
+# Arrivals of clk by column region, gated, free and SRAM, with the registers on port paths against the
+# mean of all registers. The SRAM clock pins are balanced to arrive early by design.
+source flow/column.tcl
+source flow/clock_balance.tcl
+column_regions
+proc clock_arrival {pin corner} {
+  set found [sta::find_pin $pin]
+  if {$found eq "NULL" || $found eq ""} {
+    error "no pin $pin"
+  }
+  return [get_property $found arrival_max_rise]
+}
+set branches "[file rootname $::env(OUT)]_branches.txt"
+report_clock_branches $branches [list $corner] 0.5
+set out [open $::env(OUT) a]
+puts $out "sram_clock_advance_ns $::sram_clock_advance"
+puts -nonewline $out [read [set in [open $branches]]]
+close $in
+close $out
