@@ -7,6 +7,12 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export FLOW_BUILD RTL_FILES PLATFORM_DIR FLOW_HOME
 
+# THREADS
+# Every OpenROAD stage runs on 12 threads, whatever the caller's environment says, since the detailed
+# router's result depends on the thread count and a rebuild must give the same database.
+override THREADS := 12
+export THREADS
+
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 B := $(FLOW_BUILD)
@@ -38,7 +44,7 @@ congestion: $(B)/reports/congestion.txt
 TOOLS = { $(YOSYS) -V; openroad -version; } 2>/dev/null
 define key
 	@mkdir -p $(@D) $(B)/logs $(B)/reports
-	@{ $(TOOLS); sha256sum $(1); } | sha256sum > $@.new
+	@{ $(TOOLS); echo "threads $(THREADS)"; sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -154,7 +160,7 @@ final: $(B)/10_final.odb
 gds: $(B)/10_final.gds
 
 $(B)/cts.key: $(B)/7_place.odb $(B)/kit/$(SRAM)_fast_1p32V_m55C.lib FORCE
-	$(call key,$< flow/cts.tcl flow/column.tcl flow/column_clock.tcl $(CORNER_SCRIPTS))
+	$(call key,$< flow/cts.tcl flow/column.tcl flow/column_clock.tcl flow/clock_balance.tcl $(CORNER_SCRIPTS))
 
 $(B)/8_cts.odb: $(B)/cts.key
 	$(call run,$(OPENROAD) flow/cts.tcl,8_cts)
@@ -243,15 +249,19 @@ bist-sim:
 
 # SUPPLY CURRENT DENSITY
 # The sign-off's drop check writes each supply segment's current and judges none of them. EM_RUN is the
-# folder of a sign-off run that included that check, and the layout that it names is read again.
+# folder of a sign-off run that included that check, and the layout that it names is read again. EM_DB
+# gives that layout where the path in the run's report does not lead to it; it must be the same file.
 EM_RUN ?= build/signoff/dornie_tmx
+EM_DB ?=
 .PHONY: em-check ir-report
 em-check:
-	python3 scripts/em_check.py $(EM_RUN)
+	@mkdir -p $(B)/reports
+	python3 scripts/em_check.py $(EM_RUN) $(if $(EM_DB),--database $(EM_DB)) --out $(B)/reports/em_report.txt
 
 # The node of largest static drop on each rail, from the same run's voltage files.
 ir-report:
-	python3 scripts/ir_report.py $(EM_RUN)
+	@mkdir -p $(B)/reports
+	python3 scripts/ir_report.py $(EM_RUN) --out $(B)/reports/ir_report.txt
 
 # CONTINUOUS INTEGRATION
 # The function checks with coverage and mutants, the flow through global placement and scan stitching, the early
@@ -301,13 +311,16 @@ handoff: $(H)/dornie_tmx.lef $(H)/dornie_tmx.v $(H)/dornie_tmx.gds \
   $(foreach corner,slow typ fast,$(H)/dornie_tmx_$(corner).lib $(H)/dornie_tmx_$(corner).spef) \
   $(foreach mode,$(MODES),$(H)/dornie_tmx_$(mode).sdc)
 
+# The abstract's pins are held to the committed pin order before the views count as written.
 $(B)/handoff.key: $(HANDOFF_DB) FORCE
-	$(call key,$< flow/handoff.tcl $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(KIT_LEFS))
+	$(call key,$< flow/handoff.tcl scripts/handoff_pin_check.py handoff/pin_order.txt $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(KIT_LEFS))
 
 $(H)/dornie_tmx.lef $(H)/dornie_tmx.v &: $(B)/handoff.key
 	$(call run,$(OPENROAD) flow/handoff.tcl,handoff)
+	python3 scripts/handoff_pin_check.py $(H)/dornie_tmx.lef handoff/pin_order.txt | tee $(B)/reports/handoff_pins.txt
 
-$(H)/dornie_tmx.gds: $(B)/10_final.gds
+HANDOFF_GDS ?= $(B)/10_final.gds
+$(H)/dornie_tmx.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -322,6 +335,41 @@ $(B)/sdc_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_slow.spef FORCE
 
 $(H)/dornie_tmx_%.sdc: $(B)/sdc_%.key
 	$(call run,env MODE=$* $(OPENROAD) flow/handoff_sdc.tcl,sdc_$*)
+
+# HAND-OFF CHECK
+# The views are loaded as the chip will load them: the block's netlist with the kit, its slow parasitics and
+# the functional constraints, and then a top that holds the block as a macro from its abstract and timing
+# model alone. Each session ends its report with a result line, and a report without one fails the check.
+HANDOFF_CHECK := $(B)/handoff_check
+HANDOFF_VIEWS := $(H)/dornie_tmx.lef $(H)/dornie_tmx.v $(H)/dornie_tmx_slow.lib $(H)/dornie_tmx_slow.spef \
+  $(H)/dornie_tmx_func.sdc
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS) $(KIT_LIBS)
+	@mkdir -p $(HANDOFF_CHECK) $(B)/reports $(B)/logs
+	rm -f $(HANDOFF_CHECK)/*.txt $(B)/reports/handoff_check.txt
+	status=0; \
+	python3 scripts/handoff_pin_check.py $(H)/dornie_tmx.lef handoff/pin_order.txt > $(HANDOFF_CHECK)/pins.txt 2>&1 || status=1; \
+	OUT=$(HANDOFF_CHECK)/netlist.txt WORK=$(HANDOFF_CHECK) $(OPENROAD) flow/handoff_check_netlist.tcl > $(B)/logs/handoff_check_netlist.log 2>&1 || status=1; \
+	OUT=$(HANDOFF_CHECK)/macro.txt WORK=$(HANDOFF_CHECK) $(OPENROAD) flow/handoff_check_macro.tcl > $(B)/logs/handoff_check_macro.log 2>&1 || status=1; \
+	for part in pins netlist macro; do \
+	  test -f $(HANDOFF_CHECK)/$$part.txt || echo "$$part: no report, see $(B)/logs/" > $(HANDOFF_CHECK)/$$part.txt; \
+	  grep -Eq '^(PASS|result: pass)' $(HANDOFF_CHECK)/$$part.txt || status=1; \
+	done; \
+	cat $(HANDOFF_CHECK)/pins.txt $(HANDOFF_CHECK)/netlist.txt $(HANDOFF_CHECK)/macro.txt | tee $(B)/reports/handoff_check.txt; \
+	exit $$status
+
+# CLOCK ARRIVALS AT THE PORT REGISTERS
+# The chip balances its own registers at the block's ports against these, at the slow and the fast corner.
+.PRECIOUS: $(B)/port_clock_%.key
+.PHONY: port-clock
+port-clock: $(B)/reports/port_clock_slow.txt $(B)/reports/port_clock_fast.txt
+	cat $^
+
+$(B)/port_clock_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_%.spef FORCE
+	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/handoff_port_clock.tcl $(SDC) $(CORNER_LIBS_$*))
+
+$(B)/reports/port_clock_%.txt: $(B)/port_clock_%.key
+	$(call run,env DB=$(HANDOFF_DB) CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$(H)/dornie_tmx_$*.spef OUT=$@ $(OPENROAD) scripts/handoff_port_clock.tcl,port_clock_$*)
 
 # PIN ORDER
 # handoff/pin_order.txt is generated by pin-order-update from the routed database and committed.
@@ -357,7 +405,7 @@ clock-report: $(B)/reports/clock_slow.txt $(B)/reports/clock_fast.txt
 	cat $^
 
 $(B)/clock_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_%.spef FORCE
-	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/clock_report.tcl $(SDC) $(CORNER_LIBS_$*))
+	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/clock_report.tcl flow/column.tcl flow/clock_balance.tcl $(SDC) $(CORNER_LIBS_$*))
 
 $(B)/reports/clock_%.txt: $(B)/clock_%.key
 	$(call run,env DB=$(HANDOFF_DB) CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$(H)/dornie_tmx_$*.spef OUT=$@ $(OPENROAD) scripts/clock_report.tcl,clock_$*)
@@ -370,15 +418,10 @@ SIGNOFF_RUN := build/signoff/dornie_tmx
 SIGNOFF_JOBS ?= 8
 
 # The pass must reach a verdict however dirty, so the route stages go on past overflow and router
-# violations, which then stand in their reports and in the sign-off's routing checks. The repair and
-# the antenna repair on the global route are left out, since on an overflowing route the first ran for
-# 35 minutes without converging (R2) and the second's reroute of 2,874 nets after 370 diodes for 13
-# (R3). Antennas are then repaired in the detailed route's rounds, and the router stops after 16 passes.
+# violations, which then stand in their reports and in the sign-off's routing checks. The routes' own
+# reports say whether that setting came into play.
 signoff: export ROUTE_WITH_OVERFLOW = 1
-signoff: export GROUTE_REPAIR = 0
-signoff: export GROUTE_ANTENNA = 0
-signoff: export DROUTE_END_ITER = 16
-OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-report pin-order-check check-floorplan
+OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-report port-clock pin-order-check check-floorplan handoff-check
 .PHONY: signoff
 signoff: $(B)/10_final.gds handoff
 	status=0; \

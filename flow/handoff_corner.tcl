@@ -70,4 +70,28 @@ if {[regexp -line {^\[WARNING STA-\d+\].*not found} $messages line]} {
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name dornie_tmx_$corner -cell_name dornie_tmx $handoff/dornie_tmx_$corner.lib
+set lib $handoff/dornie_tmx_$corner.lib
+write_timing_model -library_name dornie_tmx_$corner -cell_name dornie_tmx $lib
+
+# SUPPLY PINS
+# The model states VDD and VSS as plain inputs, which a top would take for unconnected signals. They are
+# rewritten as pg_pins on the corner's voltages, as the kit's own Liberty states them.
+set stream [open $lib]
+set text [read $stream]
+close $stream
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+  error "$lib states no nominal voltage"
+}
+set rewritten 0
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  incr rewritten [regsub "pin\\(\"$net\"\\) \\{\[^\}\]*\\}" $text \
+    "pg_pin($net) {\n      pg_type : $type;\n      voltage_name : $net;\n    }" text]
+}
+incr rewritten [regsub {(nom_voltage\s*:\s*[0-9.]+\s*;\n)} $text \
+  "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n" text]
+if {$rewritten != 3} {
+  error "$lib: [expr {3 - $rewritten}] of the supply pins and the voltage map were not rewritten"
+}
+set stream [open $lib w]
+puts -nonewline $stream $text
+close $stream

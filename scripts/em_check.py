@@ -16,6 +16,7 @@ from pathlib import Path
 PEAK_FACTOR = 1.25
 SHARE = 0.60
 BIN = 20.0
+TAPS = 5  # TopMetal2 taps on each rail
 
 GEOMETRY = r"""
 read_db $::env(EM_DB)
@@ -47,6 +48,13 @@ foreach net [$block getNets] {
       }
     }
   }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out [join [list tap $name [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \t]
+      }
+    }
+  }
   # A macro's supply pins carry grid current between its vias, so they count as wires. A cell's pins are its own.
   foreach iterm [$net getITerms] {
     set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "wire" : "pin"}]
@@ -63,6 +71,15 @@ close $out
 def fail(message):
     print(f"em_check: {message}", file=sys.stderr)
     sys.exit(2)
+
+
+def solver_figure(path, name):
+    if not path.is_file():
+        fail(f"no {path}")
+    found = re.search(rf"^{name}\s*:\s*([\d.eE+-]+)\s", path.read_text(), re.M)
+    if not found:
+        fail(f"{path} gives no {name}")
+    return float(found[1])
 
 
 # TECHNOLOGY LEF
@@ -122,6 +139,7 @@ class Geometry:
         self.wires = defaultdict(lambda: defaultdict(list))  # (net, layer) -> bin -> boxes
         self.pins = defaultdict(lambda: defaultdict(list))
         self.vias = {}  # id -> [net, cut layer, bounding box, cuts]
+        self.taps = []  # [net, layer, box, current]
         for number, line in enumerate(open(path), 1):
             fields = line.rstrip("\n").split("\t")
             try:
@@ -129,7 +147,9 @@ class Geometry:
                 box = tuple(float(value) for value in fields[3:7])
             except ValueError:
                 fail(f"{path} line {number} is not understood: {line.strip()}")
-            if kind in ("wire", "pin") and len(fields) == 7:
+            if kind == "tap" and len(fields) == 7:
+                self.taps.append([net, layer, box, 0.0])
+            elif kind in ("wire", "pin") and len(fields) == 7:
                 for key in bins_of(box):
                     (self.wires if kind == "wire" else self.pins)[(net, layer)][key].append(box)
             elif kind == "cut" and len(fields) == 8:
@@ -219,8 +239,12 @@ def main():
     parser.add_argument("run", type=Path, help="a sign-off run's folder, with report.json and ir/*.current.csv")
     parser.add_argument("--lef", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "")) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
-    parser.add_argument("--database", type=Path, help="the layout of the run, if its report does not name one")
+    parser.add_argument("--database", type=Path,
+                        help="the run's layout, where the path that its report names does not lead to it")
+    parser.add_argument("--out", type=Path, help="a file for the report, besides standard output")
     options = parser.parse_args()
+    if options.out:
+        options.out.unlink(missing_ok=True)
 
     layers, cut_between = read_limits(options.lef)
 
@@ -230,15 +254,14 @@ def main():
         fail(f"no {report}")
     inputs = json.loads(report.read_text()).get("inputs", {})
     named = [path for path in inputs if path.endswith((".odb", ".def"))]
-    database = options.database or (Path(named[0]) if len(named) == 1 else None)
-    if database is None:
-        fail(f"{report} names {len(named)} layouts; give --database")
+    if not options.database and len(named) != 1:
+        fail(f"{report} names {len(named)} layouts; give the run's layout with --database")
+    database = options.database or Path(named[0])
     if not database.is_file():
-        fail(f"no layout at {database}")
-    if str(database) in inputs and hashlib.sha256(database.read_bytes()).hexdigest() != inputs[str(database)]:
-        fail(f"{database} has changed since the run {options.run}")
-    if str(database) not in inputs:
-        fail(f"the run {options.run} did not read {database}")
+        fail(f"no layout at {database}; give the run's layout with --database")
+    digest = hashlib.sha256(database.read_bytes()).hexdigest()
+    if not any(inputs[path] == digest for path in named):
+        fail(f"{database} is none of the layouts that the run {options.run} read: {', '.join(named)}")
 
     currents = sorted((options.run / "ir").glob("*.current.csv"))
     if not currents:
@@ -305,6 +328,12 @@ def main():
                                   f"{milliamperes / width:.3f} mA/um against {allowed:.3f}")
                     segments += 1
                 else:
+                    if {layer0, layer1} == {"TopMetal1", "TopMetal2"}:
+                        point = point0 if layer0 == "TopMetal2" else point1
+                        for tap in geometry.taps:
+                            box = tap[2]
+                            if tap[0] == net and box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                                tap[3] += abs(amperes) * 1e3
                     cut = cut_between.get(frozenset((layer0, layer1)))
                     if cut is None:
                         fail(f"{path} line {number} joins {layer0} and {layer1}, which no via layer joins")
@@ -329,22 +358,52 @@ def main():
     if not segments:
         fail(f"the current files in {options.run / 'ir'} hold no segment")
 
-    print(f"Currents at {PEAK_FACTOR} times the peak workload's against {SHARE:.0%} of the DC limits of {options.lef.name}")
-    print(f"{segments} segments and {sum(1 for array in arrays.values() if array['current'])} via arrays of "
-          f"{len(currents)} nets, from {options.run / 'ir'} on {database}")
-    print(f"{in_cells} segments inside cells' own supply pins are left out")
+    # TAPS
+    # Each tap's current is what its TopVia2 cuts pass to the TopMetal1 strap under it. On each rail the taps
+    # together must carry the solver's total power over the supply voltage, or the sum is not understood.
+    voltage = solver_figure(options.run / "ir" / "VDD.log", "Supply voltage")
+    tap_lines = []
+    for path in currents:
+        net = path.name[:-len(".current.csv")]
+        taps = [tap for tap in geometry.taps if tap[0] == net and tap[1] == "TopMetal2"]
+        if len(taps) != TAPS:
+            fail(f"{database} gives {net} {len(taps)} TopMetal2 taps, not {TAPS}")
+        expected = solver_figure(options.run / "ir" / f"{net}.log", "Total power") / voltage * 1e3
+        total = sum(tap[3] for tap in taps)
+        if abs(total - expected) > 0.01 * expected or min(tap[3] for tap in taps) <= 0.0:
+            fail(f"the taps of {net} carry {total:.2f} mA, against {expected:.2f} mA from the solver's total power")
+        for _, _, box, milliamperes in sorted(taps, key=lambda tap: (tap[2][1] < 1.0, tap[2][0])):
+            edge = "south" if box[1] < 1.0 else "north"
+            tap_lines.append(f"  {net:4s} {edge:5s} x {(box[0] + box[2]) / 2:9.3f} um  {milliamperes:7.2f} mA  "
+                             f"{milliamperes * PEAK_FACTOR:7.2f} mA")
+        tap_lines.append(f"  {net:4s} total {total:.2f} mA, against {expected:.2f} mA from the solver's total power "
+                         f"over {voltage:.2f} V")
+
+    # REPORT
+    lines = [f"Current density at {PEAK_FACTOR} times the peak workload against {SHARE:.0%} of the DC limits of "
+             f"{options.lef.name}",
+             f"{segments} segments and {sum(1 for array in arrays.values() if array['current'])} via arrays of "
+             f"{len(currents)} nets, from {options.run / 'ir'} on {database}",
+             f"{in_cells} segments inside cells' own supply pins are left out",
+             "",
+             "Worst segment of each metal layer and worst via array of each cut layer, as a share of the allowed density:"]
     for layer in sorted(worst, key=lambda name: list(layers).index(name)):
         ratio, text = worst[layer]
-        print(f"  {layer:10s} {100 * ratio:6.1f}%  {text}")
+        lines.append(f"  {layer:10s} {100 * ratio:6.1f}%  {text}")
+    lines += ["", f"Current through each tap, at peak and at {PEAK_FACTOR} times peak:"] + tap_lines + [""]
     ratio, text = max(worst.values())
-    print(f"worst: {100 * ratio:.1f}% of the allowed density, {text}")
+    lines.append(f"worst: {100 * ratio:.1f}% of the allowed density, {text}")
     over.sort(reverse=True)
     if over:
-        print(f"FAIL: {len(over)} segments or via arrays exceed {SHARE:.0%} of the limit")
-        for ratio, text in over[:20]:
-            print(f"  {100 * ratio:6.1f}%  {text}")
-        sys.exit(1)
-    print("PASS")
+        lines.append(f"FAIL: {len(over)} segments or via arrays exceed {SHARE:.0%} of the limit")
+        lines += [f"  {100 * ratio:6.1f}%  {text}" for ratio, text in over[:20]]
+    else:
+        lines.append("PASS")
+    print("\n".join(lines))
+    if options.out:
+        options.out.parent.mkdir(parents=True, exist_ok=True)
+        options.out.write_text("\n".join(lines) + "\n")
+    sys.exit(1 if over else 0)
 
 
 if __name__ == "__main__":
