@@ -179,6 +179,22 @@ The Metal4 stripe under it reaches 91.2%, and every via array stays under 30%.
 Bank 1's Metal5 straps take that tap's current over a few microns, so they need
 more width there (runs/, R3).
 
+At 1.25 times peak, R3's TopVia1 array under the south 3W/4 VDD tap passed
+16.3 mA down into bank 1's lower Metal5 VDD strap, and 7.5 mA of it left
+westward through the strap's 6 um, 1.254 mA/um. The grid stage now triples the
+width of each Metal5 strap of a tap's net over a macro within 100 um of that
+tap's edge, for 40 um either side of the tap's strap, growing away from the
+other net's strap and staying inside the macro. That covers bank 1 under the
+south 3W/4 pair and calendar 0 under the north 5W/6 pair (8 straps). The same
+7.5 mA over 18 um is 0.42 mA/um, 35% of the allowed density. The patch also
+lowers the path's resistance, so the solver draws somewhat more mesh current
+through the macro (the earlier strap widths, 2, 4 and 6 um, gave 96%, 97% and
+83%), but over 80 um of a strap about 400 um long that rise is small, and a
+result under 60% is expected. Outside the patch the current has spread into the
+macro's Metal4 pins and the other straps. The Metal4 stripe under the tap
+(91.2% in R3) lies inside the macro and is not changed. The next full run
+measures both.
+
 Each tap's current at peak came out as follows.
 
 .. list-table::

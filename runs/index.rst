@@ -167,6 +167,15 @@ compares placements with each other only.
      - 99
      - 0 router violations, 0 antenna nets; sign-off DRC clean
      - 65% of the core with macros
+   * - P13
+     - 7ac182b (trial stages on R3's placement)
+     - tree and global route only, placement and global-route parasitics
+     - -0.249 (after the tree), -0.735 (global route)
+     - -2.76 (after the tree), -59.4 (global route)
+     - -0.073 slow, -0.076 fast (after the tree)
+     - 0
+     - not routed
+     - register clock 3.52 to 3.88 ns at slow, port registers within 0.20 ns of the mean
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -191,6 +200,9 @@ Records:
   that the column split left slow.
 - *R3: third pass, one make signoff command*, the first pass from a clean
   checkout, with a clean detailed route, and the channel width probe P12.
+- *P13: clock balance and the channels' mouths*, the tree's gate drivers, delay
+  padding and early SRAM clocks, the calendar pin drivers and the global route
+  without overflow, as trial stages.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R3, drawn by
