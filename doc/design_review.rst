@@ -44,7 +44,8 @@ pass, one make signoff command*) unless another run is named.
        calendar's commands against the phase table in every slot,
        ``+test=workload`` with no lost or repeated trigger, and timing of the
        merge path at the slow corner. After routing this path misses: run R3's
-       sign-off gives -1.507 ns on calendar 4's ``A_DIN[35]``, which is open.
+       sign-off gives -1.507 ns on calendar 4's ``A_DIN[35]``, which is open
+       (C1 and C3 below).
    * - R3
      - At ``STAGE_DEPTH`` 1 with port p sending to output p mod 8, one credit
        was held for 8 cycles and outputs 4 to 7 got an insert only every other
@@ -249,7 +250,7 @@ and that section alone, before any run of it was read. Its findings:
        vector strip.
      - Global route of P11 and its successors (runs/); the floorplan check in CI.
        Run R3's global route leaves 99 overflow at the channels' mouths after 30
-       iterations, and its detailed route ends with no violation.
+       iterations (C5 below), and its detailed route ends with no violation.
    * - F1
      - The column, the band and a bank fix 1,601 um of the core's height, while
        the die height follows the cell area. With 3% less cell area the band
@@ -277,7 +278,7 @@ and that section alone, before any run of it was read. Its findings:
      - The sign-off's ir check and ``make em-check`` on the new layout. In run
        R3 the drop is 9.58 mV on VDD and passes, but ``make em-check`` fails at
        104.5% of the allowed density on a Metal5 VDD strap beside the south
-       3W/4 tap, over bank 1. It is open.
+       3W/4 tap, over bank 1. It is open (C4 below).
    * - F4
      - The worst crossbar distance is about 3,100 um (port 11 to column 0), not
        2,500, and the channel contents left out the BIST read registers.
@@ -292,3 +293,92 @@ and that section alone, before any run of it was read. Its findings:
      - After the tree, a buffer whose sinks lie in one channel moves into it,
        and one whose sinks lie in several moves west of the column.
      - The count printed by ``flow/cts.tcl``; the global route after the tree.
+
+Run R3's reports led to five more changes, to the clock tree, the calendar pin
+drivers, the power grid and the global route. Their failing cases are taken from
+R3's reports, and the changes have not been reviewed separately. All but the
+power grid change were tried on R3's placement up to the global route (*P13:
+clock balance and the channels' mouths*), with placement or global-route
+parasitics. None of them has been routed yet, so the routed figures and the
+sign-off's verdict come only with the release run, which has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - R3's routed tree clocked the registers from 1.64 to 4.36 ns at the slow
+       corner, 2.73 ns of skew. A clock gate drove its branch's first buffer
+       over 0.2 pF (0.909 ns, with a 1.26 ns transition), and the column's
+       mouth splits, the fanout limit and the SRAM buffers came after the tree
+       builder's own balance. The calendar channels' gated branches ran about
+       2.7 ns behind the rest, and 82 of the 1,077 port registers lay more than
+       0.5 ns from the mean (1.189 ns at worst).
+     - serious
+     - Each clock gate moves beside its branch's first buffer. Every tree net's
+       loads are then padded with ``buf_4`` chains to the latest of them at
+       slow, from the leaves up, in three rounds and once more after the tree's
+       repair. The tree stage stops when a port register lies more than 0.5 ns
+       from the mean arrival of all registers. Padding only adds delay, so the
+       insertion grows to about 3.7 ns at slow.
+     - P13 gives registers from 3.52 to 3.88 ns at slow and 1.74 to 2.16 ns at
+       fast, and port registers at most 0.155 and 0.200 ns off the mean. The
+       aim of 0.3 ns of skew was not reached. Routed skew and the sign-off's
+       clocks group come with the release run, not yet run.
+   * - C2
+     - The SRAM holds ``A_ADDR`` and ``A_DIN`` 0.85 ns after its clock at slow
+       (0.34 ns at fast). With its clock pins level with the registers, those
+       paths needed delay cells. After R3's tree the worst hold at slow was
+       -0.981 ns before repair (TNS -218.6 ns), and the repair added 4,365 hold
+       buffers.
+     - moderate
+     - The SRAM clock pins are balanced to arrive 0.5 ns before the registers.
+       Address and data may arrive up to 0.7 ns after the macro's clock, so the
+       input paths can give up that time, and the read path gains it.
+     - P13 gives SRAM clock pins 0.3 to 0.5 ns ahead at slow, hold -0.284 ns
+       before repair (TNS -89.9 ns) and 3,292 hold buffers. Routed hold at slow
+       and fast comes with the release run, not yet run.
+   * - C3
+     - R3's worst setup path (-1.507 ns at slow in its sign-off) ended at
+       ``A_DIN[35]`` of calendar 4. The calendars' write-data merge logic stood
+       west of the column, and a ``buf_2`` at the channel's mouth drove the pin
+       over 470 um (393 fF).
+     - serious
+     - The cell that drives each calendar input pin is placed at the pin, just
+       outside the macro's edge in its channel, before the placement repair,
+       which then buffers the net into it.
+     - P13, with C1 and C2 in the same trial, moved 504 drivers and gives
+       setup at slow of -0.249 ns after the tree (R3 -1.111 ns) and -0.735 ns
+       on global-route parasitics (R3 -2.107 ns). The routed path and the
+       sign-off's slack group come with the release run, not yet run.
+   * - C4
+     - At 1.25 times peak, R3's TopVia1 array under the south 3W/4 VDD tap
+       passed 16.3 mA into bank 1's lower Metal5 VDD strap, and 7.5 mA of it
+       ran west through the strap's 6 um. That is 1.254 mA/um against the
+       allowed 1.200 mA/um (104.5%, ``make em-check``).
+     - serious
+     - The grid stage triples the width of each Metal5 strap of a tap's net
+       over a macro within 100 um of that tap's edge, for 40 um either side of
+       the tap's strap and inside the macro. The same 7.5 mA over 18 um would
+       be 35% of the allowed density. The Metal4 stripe under the tap (91.2% in
+       R3) is not changed.
+     - ``make em-check`` in the release run, not yet run. The solver shares
+       the current out again over the wider strap, so only that run gives the
+       figure.
+   * - C5
+     - R3's global route ended with 99 overflow after 30 iterations (11 min),
+       one or two tracks over a capacity of 24 to 26 on Metal3 and Metal5
+       within 50 um of the mouths of channels 2 and 3. The detailed route
+       cleared it.
+     - minor
+     - The global-route adjustment of Metal3 goes from 0.2 to 0.15 and that of
+       Metal5 from 0.15 to 0.1. A lower adjustment at the mouths alone, set by
+       region, made the router warn of capacity underflow (GRT-0113) and was
+       dropped.
+     - P13's global route ends with no overflow, in 3 min. The release run's
+       global and detailed route cover it, and that run has not been run.

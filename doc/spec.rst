@@ -943,19 +943,26 @@ tap is 20 um west of its VSS tap.
   taps. TopMetal1 straps run north-south across the whole core.
 - Metal5 straps run east-west over each macro and land on its vertical Metal4
   supply stripes (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on
-  VDD). TopVia1 joins them to TopMetal1.
+  VDD). TopVia1 joins them to TopMetal1. Where a macro lies within 100 um of a
+  tap's edge, the straps of the tap's net over it are three times as wide for
+  40 um either side of the tap's strap, inside the macro.
 - The standard-cell rows have Metal1 rails, joined to TopMetal1 by via stacks
   through Via1 to Via4 and TopVia1.
 
-The static IR drop may be 2% of 1.20 V at 1.25 times peak power. The drop is
-linear in current, so that is 1.6% of 1.20 V, 19.2 mV per rail, at the peak
-workload's power. The block's 2% is its share of the chip's budget, since the
-drops of the levels add. We plan 6.4 mV each for the top straps with their
-TopVias, for the Via1 to Via4 stacks, and for the Metal1 rails with the macro
-straps. A stack has four levels of 20 ohm cuts, so n cuts on each level carry at
-most 0.08 n mA at peak within 6.4 mV. With a peak current I, each via level
-needs at least I / 0.08 mA cuts per rail. IR binds here before current density,
-which allows 0.19 mA a cut at peak.
+The static IR drop may be 2% of 1.20 V per rail at 1.25 times peak power. The
+drop is linear in current, so the specification's limit holds the block's own
+drop to 1.6% of 1.20 V (19.2 mV) per rail at the peak workload's power, which is
+2% at 1.25 times peak. The drops of the block and the chip grid up to the taps
+add, so whatever the block's own drop uses is taken from what the chip grid may
+drop. In R3 the block used 1.00% on VDD at 1.25 times peak, which leaves 1.00%
+to the chip grid (*Dornie-TMX integration notes*, section Power).
+
+We plan 6.4 mV each for the top straps with their TopVias, for the Via1 to Via4
+stacks, and for the Metal1 rails with the macro straps. A stack has four levels
+of 20 ohm cuts, so n cuts on each level carry at most 0.08 n mA at peak within
+6.4 mV. With a peak current I, each via level needs at least I / 0.08 mA cuts
+per rail. IR binds here before current density, which allows 0.19 mA a cut at
+peak.
 
 Current density must stay under 60% of the technology LEF's DC limit in every
 grid segment and via at 1.25 times peak, which is 48% of it at peak. The tap
@@ -1003,7 +1010,33 @@ and each vector bit toggles every second cycle. The run prints
 ``FIGURE triggers_per_kcycle N``, fired triggers per 1,000 cycles over whole slots
 in steady state, which must reach 2,000, one insert per output per slot. The peak
 power, the IR drop and the worst segment come from the sign-off run on that
-activity. None of them has been measured yet.
+activity. R3's figures are below (*R3: third pass, one make signoff command*).
+*Dornie-TMX power grid* derives the grid and gives the worst figure of each
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - R3
+   * - peak power
+     -
+     - 179.8 mW, 149.8 mA a rail
+   * - drop at peak, VDD
+     - 19.2 mV (1.6%)
+     - 9.58 mV (0.80%)
+   * - drop at peak, VSS
+     - 19.2 mV (1.6%)
+     - 9.25 mV (0.77%)
+   * - worst current density, at 1.25 times peak
+     - 60% of the LEF DC limit
+     - 1.254 mA/um against the allowed 1.200 mA/um (104.5%), on bank 1's
+       Metal5 VDD strap at the south 3W/4 tap
+
+The wider Metal5 straps near the taps were added to the power grid stage
+(``flow/pdn.tcl``) after R3 for that strap. No full run has built them yet, so
+the release run, which has not been run, gives their first figures.
 
 
 Timing budgets

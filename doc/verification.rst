@@ -124,9 +124,11 @@ The reference cycle 0 is the cycle with ``now = 0`` after the testbench's
        64-bit word in hex.
 
 The ``A`` line is an addition to the first form of the format. A case leaves at
-least 200 cycles after each ``A`` line in which nothing that the write changes
+least 160 cycles after each ``A`` line in which nothing that the write changes
 is judged, fired or logged, so the crossing latency of the write does not change
-the result.
+the result. The unit test of the cases builds them again with each write taking
+effect 60 cycles after its ``A`` line instead of 16, and expects the same
+results.
 
 After ``END`` the testbench reads every ``R`` line in order, then writes
 ``HIST_CTRL`` with 0x1 (a swap request), waits 8 cycles and reads the words of
@@ -157,7 +159,10 @@ seconds. Every run also checks the three RTL assertions, ``phase_table`` in
 record enters the deskewed stage. In R3 the sign-off's bench group passed all
 twelve runs on the RTL, in 2.3 s of simulation together, and its gate-level
 group passed the same twelve on the synthesized and the final netlist, each from
-three random start states and from all ones (24 of 24).
+three random start states and from all ones (24 of 24). With the ``routing``
+case of commit f8ad38f, the sign-off's lock, design, bench and coverage groups
+were run again by hand on the RTL and passed, twelve runs of twelve with the
+same coverage.
 
 In every run the testbench checks each port's ``ev_ready`` in every cycle in
 which the port must be held. These are the cycles of the main reset and of the
@@ -329,8 +334,8 @@ routing
 -------
 
 ``HORIZON`` is 200, ``OFFSET[2]`` is +200 and ``OFFSET[3]`` -100 fine steps,
-``DESKEW[1]`` is +130 and ``DESKEW[3]`` -70. The run ends at cycle 1,300 with 26
-events and 16 triggers.
+``DESKEW[1]`` is +130 and ``DESKEW[3]`` -70. The run ends at cycle 2,580 with 50
+events and 44 triggers.
 
 - Input masks and code matches with full, partial and empty masks send each
   event to none, one or two outputs. Every routed event fires on each of its
@@ -348,6 +353,14 @@ events and 16 triggers.
   steps later, offered 12 cycles after that handshake, must be refused as dead
   (``FLAGS`` 0x4, ``REFUSED`` 1), because the expiry pending from the gap must
   not clear the new last accepted time. A time 65 fine steps after it is accepted.
+- From cycle 1,300 every port's ``DESKEW`` is written twice (``A`` lines 32
+  cycles apart), the second time with the complement of the first, and each
+  port sends one event after each write. Every bit of every port's deskew is
+  therefore set for one record and clear for another, and each port has one
+  positive and one negative deskew. The 24 events go to output 3, port 3's
+  also to output 2 and port 5's also to output 5, and each fires at its
+  deskewed and offset cycle and fine step. Port 11's events follow its writes
+  by 160 cycles, the shortest such gap in the case.
 
 dead
 ----
@@ -454,11 +467,14 @@ Mutants
 
 The sign-off's mutants group draws 30 mutants over all modules and 20 more in
 control logic, and must catch 85% and 70% of them. In R3, and in CI on commit
-44bd9d6, it caught 26 of 30 (86.7%) and 18 of 20 (90%). Three control mutants
-were proved equivalent and replaced. On the frozen RTL before the adder unit the
-draw caught 27 of 30 and 18 of 20. Each mutant in the table below that cannot
-be observed was also put by hand into a copy of that RTL and run through all
-twelve runs.
+44bd9d6, it caught 26 of 30 (86.7%) and 18 of 20 (90%). With the ``routing``
+case of commit f8ad38f it caught 27 of 30 (90%) and 18 of 20 (90%), in a run of
+that group alone (``signoff run --only mutants``) started by hand on that
+commit's cases. Both runs drew the same mutants, and the numbers below are the
+draw's. Three control mutants were proved equivalent and replaced. On the frozen
+RTL before the adder unit the draw caught 27 of 30 and 18 of 20. Each mutant in
+the table below that cannot be observed was also put by hand into a copy of that
+RTL and run through all twelve runs.
 
 An earlier draw let ``~record_accepted`` stuck at 1 in ``last_expired`` survive
 on port 3, because case ``routing`` checks that sequence on port 10 only. We
@@ -468,54 +484,60 @@ ports 6, 7 and 10 (``routing``) and port 8 (``sync``) were caught.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 9 33 58
 
-   * - survivor
+   * - mutant
+     - change
      - outcome
-   * - bit 4 of the deskew stuck at 0 in ``tmx_adder``, port 0 (R3)
-     - Not caught, and reachable. ``DESKEW[0]`` is zero in every run and every
-       case, so no test sets that bit. Under this mutant a deskew on port 0
-       with bit 4 set would move each of that port's triggers by 16 fine steps,
-       which every run predicts. More generally a stuck-at-0 on any deskew bit
-       that is clear in every value a port is given survives, since the runs
-       give each port one value and the cases touch only ports 1 and 3. This is
-       an open miss. The testbench has not been changed for it.
-   * - bit 20 of ``a & c`` inverted in ``add_three`` of
-       ``difference_to_judged``, port 6 (earlier draw)
-     - Killed by ``+test=dead``. G is judged in the cycle after F is accepted,
-       so its difference comes from this adder, and the wrong carry adds 2^21
-       fine steps and lets G through.
-   * - ``cfg_dead[11]`` stuck at 1 in the expiry of ``last_expired``, port 10
-       (R3)
-     - Cannot be observed. With bit 11 of ``DEAD`` clear it raises the expiry
-       threshold by 2,048 fine steps, so the last accepted time expires 32
-       cycles later, long before ``now`` wraps. An expired time lies more than
-       ``DEAD`` before any time that is not late, so a later expiry never
-       changes a verdict. The same bit stuck at 0 or inverted, with bit 11 of
-       ``DEAD`` set, expires A early and is killed by B in case ``dead``, which
-       we checked by hand on port 10.
-   * - ``sram_addr[3]`` of output 7 inverted at ``A_ADDR`` of calendar 7 (R3)
-     - Cannot be observed. Every functional access to the macro passes through
-       the same pin, so the inversion only exchanges words. BIST uses
+   * - 12
+     - bit 4 of the deskew stuck at 0 in ``tmx_adder``, port 0
+     - Killed by ``+test=routing`` since commit f8ad38f. It survived R3's draw,
+       because ``DESKEW[0]`` was zero in every run and every case and the cases
+       set a deskew on ports 1 and 3 only, so no test set that bit. Case
+       ``routing`` now writes every port's ``DESKEW`` twice with complementary
+       values.
+   * - 1
+     - bit 20 of ``a & c`` inverted in ``add_three`` of
+       ``difference_to_judged``, port 6
+     - Killed by ``+test=dead``. It survived an earlier draw. G is judged in
+       the cycle after F is accepted, so its difference comes from this adder,
+       and the wrong carry adds 2^21 fine steps and lets G through.
+   * - 13
+     - ``sram_addr[3]`` of output 7 inverted at ``A_ADDR`` of calendar 7
+     - Open. It cannot be observed. Every functional access to the macro passes
+       through the same pin, so the inversion only exchanges words. BIST uses
        ``A_BIST_ADDR``, writes every word before it reads it, and is followed
        by the sweep. This is the case of one address bit inverted at every
        access that the mutant check sets aside when its analysis finishes.
        With the inversion in a copy of the RTL, all twelve runs passed.
-   * - ``transport_valid`` never reset, outputs 3 and 4 (R3)
-     - Cannot be observed. The synchronized main reset stays low over at least
-       one rising edge of ``clk``, because ``u_rst_sync_main`` releases it at
-       the second edge after ``rst_n`` rises. At that edge the register takes
-       ``in_valid``, which the column holds low in reset. Before that edge
-       ``hold`` is high, since ``sweep_busy`` resets to 1, so no insert read is
-       issued.
-   * - ``macros_taken_last`` never reset (R3)
-     - Cannot be observed, for the same reason. Its input is the BIST mode or
-       the BIST engine busy, both reset, and while the reset holds ``hold`` is
-       high through ``sweep_busy`` whatever this register holds.
+   * - 22 and 98
+     - ``transport_valid`` never reset, outputs 4 and 3
+     - Open. It cannot be observed. The synchronized main reset stays low over
+       at least one rising edge of ``clk``, because ``u_rst_sync_main``
+       releases it at the second edge after ``rst_n`` rises. At that edge the
+       register takes ``in_valid``, which the column holds low in reset. Before
+       that edge ``hold`` is high, since ``sweep_busy`` resets to 1, so no
+       insert read is issued.
+   * - 29
+     - ``cfg_dead[11]`` stuck at 1 in the expiry of ``last_expired``, port 10
+     - Open. It cannot be observed. With bit 11 of ``DEAD`` clear it raises the
+       expiry threshold by 2,048 fine steps, so the last accepted time expires
+       32 cycles later, long before ``now`` wraps. An expired time lies more
+       than ``DEAD`` before any time that is not late, so a later expiry never
+       changes a verdict. The same bit stuck at 0 or inverted, with bit 11 of
+       ``DEAD`` set, expires A early and is killed by B in case ``dead``, which
+       we checked by hand on port 10.
+   * - 96
+     - ``macros_taken_last`` never reset
+     - Open. It cannot be observed, for the same reason as 22 and 98. Its input
+       is the BIST mode or the BIST engine busy, both reset, and while the
+       reset holds ``hold`` is high through ``sweep_busy`` whatever this
+       register holds.
 
-With the two registers left without reset in a copy of the RTL, all twelve runs
-passed from a start of zeros, of ones and of random values. That is a check of
-the argument above, not a proof.
+The five open survivors stay listed until a test observes them. With
+``transport_valid`` and ``macros_taken_last`` left without reset in a copy of
+the RTL, all twelve runs passed from a start of zeros, of ones and of random
+values. That is a check of the reasoning above, not a proof.
 
 
 Four-state reset simulation
@@ -685,6 +707,8 @@ Not run
   when started by hand (last on commit 6f0b3aa, section Throughput).
 - No sign-off and none of our own checks is recorded on the ECO stage's
   database.
+- The sign-off's gate-level group has not run the ``routing`` case of commit
+  f8ad38f. R3's gate-level figures are from the earlier case.
 - ``make bist-sim`` runs on a netlist only. On the RTL, BIST is run by the
   bench's ``+test=mbist``, which cannot plant a fault.
 - The coverage exclusions at ``STAGE_DEPTH`` 2 and 3 are reached only by ``make
@@ -705,10 +729,9 @@ Known gaps
   by the testbench's own runs and assertions, not against the model.
 - The model does not cover resets, BIST or the APB crossing. Those runs check
   against the testbench's own predictions.
-- Each port is given one deskew value in the testbench's runs, port 0 none, and
-  the cases change it on ports 1 and 3 only. A deskew bit that is clear in every
-  value a port is given is never exercised there, which is why the deskew adder
-  mutant of port 0 survives (section Mutants).
+- The testbench's own runs give each port one deskew value, port 0 none. Case
+  ``routing`` gives every port two complementary values, so every deskew bit is
+  seen set and clear, but each adder sees only those two values on that input.
 - ``make scan-sim``, ``make clock-report`` and ``make pin-order-check`` have no
   recorded run on a bad input.
 - The floorplan check holds the stitched global placement, not the routed
