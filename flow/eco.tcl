@@ -84,10 +84,14 @@ remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins]
 
+# The incremental route keeps the global route stage's adjustments. With R3's (Metal3 0.2, Metal5 0.15)
+# it ended congested, and the detailed route of the first antenna round then refused its guides
+# (DRT-0352, R4).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental
 lap start_incremental
 
