@@ -282,12 +282,85 @@ proc diode_count {} {
   return $count
 }
 set diodes_before [diode_count]
+# The global router's antenna repair routes the diode nets without leave to end congested, and the
+# detailed route then refused its guides (DRT-0352, R4), as the ECO's incremental route ends congested.
+# Each round puts a diode beside every pin that check_antennas names, on the pin's side of a macro, and
+# routes those nets again through the same incremental route as the ECO's own changes.
+proc antenna_pins {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  set net ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)\s} $line -> pin]} {
+      if {$net eq ""} {
+        error "$report names pin $pin before any net"
+      }
+      lappend pins [list $net $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 set round 0
-while {$round < $rounds && [check_antennas] > 0} {
+set diode_index 0
+while {$round < $rounds && [check_antennas -report_file $build/reports/eco_antennas_$round.txt] > 0} {
+  set pins [antenna_pins $build/reports/eco_antennas_$round.txt]
+  if {![llength $pins]} {
+    error "check_antennas found violations, but no pin was read from eco_antennas_$round.txt"
+  }
   incr round
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      dict set placed [$inst getName] $inst
+    }
+  }
+  global_route -start_incremental
+  set repaired {}
+  foreach entry $pins {
+    lassign $entry net_name pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "the antenna report names $pin on $net_name, which the design lacks"
+    }
+    while {[$block findInst "eco_antenna_$diode_index"] ne "NULL"} {
+      incr diode_index
+    }
+    set cell [odb::dbInst_create $block $diode "eco_antenna_$diode_index"]
+    if {[[$inst getMaster] isBlock]} {
+      set box [[$inst findITerm [string range $pin $slash+1 end]] getBBox]
+      set outline [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax] - [$diode getWidth]) / 2}]
+      set y [expr {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ? [$outline yMin] - [$diode getHeight] : [$outline yMax]}]
+    } else {
+      set box [$inst getBBox]
+      set x [expr {[$box xMin] - [$diode getWidth]}]
+      set y [$box yMin]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    lappend repaired $net
+  }
+  detailed_placement
+  dict for {name inst} $placed {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $repaired] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental {*}$end_options
+  puts "antenna round $round: [llength $pins] diodes on [llength [lsort -unique $repaired]] nets"
   filler_placement $fill
   check_placement -verbose
   global_connect
