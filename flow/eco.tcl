@@ -220,16 +220,22 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
-# CLOCK PORT NETS
-# In a trial ECO the router took the wire off the pin of clk and pclk, the trunk nets that start at a port,
-# and reported no violation for the open. Those nets are routed whole, as in the route stage.
-set port_trunks 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [llength [$net getBTerms]] == 0 || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr port_trunks
+# CLOCK TRUNKS
+# In a trial ECO the router took the wire off the pin of clk and pclk, and in R4 off the pins of two more
+# trunk nets that start at a buffer (the root buffer's net and the first pclk delay net). It reported no
+# violation for the opens, and extraction left those nets without parasitics. Every net on the trunk rule
+# is routed whole before each detailed route of the ECO.
+proc clear_trunks {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
 }
-puts "clock port nets routed whole: $port_trunks"
+set port_trunks [clear_trunks]
+puts "clock trunk nets routed whole: $port_trunks"
 
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231 (a pin without access point) on a net that the ECO
@@ -364,6 +370,7 @@ while {$round < $rounds && [check_antennas -report_file $build/reports/eco_anten
   filler_placement $fill
   check_placement -verbose
   global_connect
+  puts "clock trunk nets routed whole: [clear_trunks]"
   route_changed_nets
 }
 set diodes_added [expr {[diode_count] - $diodes_before}]
@@ -390,6 +397,33 @@ write_spef $build/9_2_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $build/9_2_eco.spef
 }
+
+# Every driver with a load must be annotated, or the route has left an open that the router did not count.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach name [split $annotation "\n"] {
+  set name [string trim $name]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [sta::find_pin $name]
+  set loads 0
+  if {$pin ne "NULL"} {
+    set others [$pin connected_pin_iterator]
+    while {[$others has_next]} {
+      set other [$others next]
+      if {$other ne $pin && [$other is_load]} {
+        incr loads
+      }
+    }
+    $others finish
+  }
+  if {$pin eq "NULL" || $loads} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  file rename -force $build/9_2_eco_unchecked.odb $build/9_2_eco_failed.odb
+  error "the ECO's route left [llength $unannotated] loaded nets without parasitics: [lrange $unannotated 0 4]"
+}
 lappend slacks {*}[corner_slacks extracted_after]
 report_corners $build/reports/eco_timing.txt "after the ECO, extracted parasitics"
 lap extract_after
@@ -406,7 +440,7 @@ puts $out "cells_resized $resized"
 puts $out "cells_moved $moved"
 puts $out "cells_removed $removed"
 puts $out "nets_rerouted [llength $changed]"
-puts $out "clock_port_nets_rerouted $port_trunks"
+puts $out "clock_trunk_nets_rerouted $port_trunks"
 puts $out "pin_access_retries $access_retries"
 puts $out "pin_access_nets_rerouted $access_nets"
 puts $out "antenna_rounds $round"
