@@ -9,49 +9,96 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
+The design is **not signed off**. The release run, R4, is `make signoff` from
+a clean checkout of commit 09f84fd; it stopped twice in its ECO stage and was
+resumed at commits 1188c7f and 9a49d64 from its routed database (runs/, R4).
+The last complete sign-off verdict is R3's, SIGNOFF OPEN (slack, clocks and
+electrical open). Figures below name the run that made them.
+
 ![dornie_tmx final layout of run R3](runs/layout_final.png)
 
-The picture shows the final database of R3, the third pass to layout (grey:
-cells; blue outlines: the eight calendars in four facing pairs in the east
-column and the two history banks on the south edge; pink and blue stripes:
-TopMetal1 straps; red marks: the ten TopMetal2 supply taps). It is drawn by the
-layout picture scripts in scripts/.
-
-The design is **not signed off**. The RTL is frozen (see below).
+The picture shows the final database of R3 (grey: cells; blue outlines: the
+eight calendars in four facing pairs in the east column and the two history
+banks on the south edge; pink and blue stripes: TopMetal1 straps; red marks:
+the ten TopMetal2 supply taps). It is drawn by `make picture`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/ gives each run's
-commit and record. R3 is `make signoff` from a clean checkout of commit 108335c,
-resumed at d08d49c (runs/, R3). CI (`make ci`) passed on a clean checkout of
-commit 44bd9d6 with an empty HOME in 12 minutes; the commits after it change
-only documents, records and signoff/pending.
-
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | bench, `signoff --only bench` |
-| throughput at `STAGE_DEPTH` 1, 2, 3 | 2000 each | 2000, 2000, 2000 | `make bench-depths` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| coverage, lines and branches | 90% | 100% and 100%, 6 of 341 points excluded with reasons | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` (CI) |
-| cells | about 32,000 | 67,772 standard cells after scan replacement, `STAGE_DEPTH` 1 | P11 |
+| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | `signoff --only bench`, f8ad38f |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, f8ad38f |
+| coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | `signoff --only coverage`, f8ad38f |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, f8ad38f |
+| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes (R3) | synthesis, R4 |
+| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R3 sign-off (the floorplan is unchanged since) |
 | utilization at floorplan | 52% | 51.8% | P11 |
-| die, 3:2 east-west | derived | 2619.54 x 1746.36 um (core 2584.80 x 1708.56) | P11 |
-| setup WNS, slow corner, placed, `func` and `mbist` | no worse than -0.35 ns | -0.119 ns (TNS -0.369 ns) | P11 |
-| after the clock tree, flow's repair view | | setup -0.295 ns at slow, hold +0.050 ns at fast after 3,878 hold buffers | P11 |
-| global route overflow | none | 99 after 30 iterations, at the mouths of the calendar channels (R2: 741, R1: 32,044) | R3 |
-| detailed route violations | none | 0 violations and 0 antenna nets after 5 passes and 3 antenna rounds (R2: 314 and 33) | R3 |
-| routed timing, flow's own extraction | setup at slow, hold at slow and fast | setup -1.045 ns (TNS -23.6), hold -0.580 ns slow, -0.564 ns fast (R2: -4.640, -3.050, -2.005) | R3 |
-| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.507 ns at slow (`func`, `mbist`), hold -0.695 ns at slow, -0.517 ns at fast | R3, `signoff` |
-| clock skew and insertion, routed | measured | `clk` 1.64 to 4.36 ns at slow (skew 2.73 ns), 0.73 to 1.89 ns at fast; `pclk` skew 0.044 ns | R3, `make clock-report` |
-| utilization, routed | measured | 64.9% of the core with macros, 55.5% of the core less the macros | R3, `make clock-report` |
-| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass, with pin access stubs within 2 um of a pin exempt (the check as revised at 44bd9d6; the run's own version failed 4 of 9 on such stubs) | R3, `make check-trunk` |
-| scan shift through every chain, final netlist | pass | 18 of 18 chains | R3, `make scan-sim` |
-| four-state reset simulation, RTL and final netlist | no control output unknown | pass, RTL and final netlist | R3, `make reset-sim` |
-| memory BIST on the final netlist | pass, and a planted stuck cell caught | pass, fail mask 0000100000 for the stuck cell in calendar 5 | R3, `make bist-sim` |
-| static IR drop per rail | 1.6% of 1.20 V (19.2 mV) | VDD 9.58 mV (0.80%) at (1812.2, 718.2 um), VSS 9.25 mV (0.77%) at (2108.4, 487.6 um); sign-off `ir` passes | R3, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | 104.5% of the allowed density on one Metal5 VDD strap segment beside the south 3W/4 tap (1.254 mA/um against 1.200); the next worst is Metal4 at 91.2%, every via array under 30% | R3, `make em-check` |
-| whole sign-off | SIGNOFF PASS | R3, rerun on the same database with the renewed pending list and `--record`: SIGNOFF OPEN, every group passes but electrical, slack and clocks, which are on the pending list. R3's own `make signoff`: SIGNOFF FAIL, on four pending rows left from R1 and R2 for groups that now pass, and no runs/signoff.csv row | R3, `make signoff`, `signoff run --record` |
+| setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
+| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R4 |
+| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.52 to 3.88 ns at slow (0.36 ns), 1.74 to 2.16 ns at fast (0.42 ns); port registers within 0.155 and 0.200 ns | R4, `cts_branches.txt` |
+| global route overflow | none | 0 (R3: 99) | R4 |
+| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds, 38 min | R4 |
+| routed timing before the ECO, flow's extraction | | setup -1.059 ns at slow, hold -0.090 ns slow and -0.211 ns fast (R3: -1.045, -0.580, -0.564) | R4 |
+| ECO, resizer's estimate | | setup -0.235 ns at slow, hold +0.052 ns slow and +0.050 ns fast, 1,143 cells added | R4 |
+| routed timing, sign-off | setup and hold met in every mode and corner | R3: setup -1.507 ns at slow, hold -0.695 ns at slow, -0.517 ns at fast | R3 |
+| port skew, sign-off | within 0.5 ns of the mean | R3: 1.189 ns | R3 |
+| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | R3: VDD 9.58 mV (0.80%), VSS 9.25 mV (0.77%) | R3, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | R3: 104.5% on bank 1's Metal5 VDD strap at the south 3W/4 tap | R3, `make em-check` |
+| scan shift, reset, BIST on the final netlist | pass | R3: 18 of 18 chains, pass, pass with the planted stuck cell caught | R3 |
+| whole sign-off | SIGNOFF PASS | R3: SIGNOFF OPEN; R4's sign-off is running | R3 |
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its run, R4, is `make signoff` from a clean
+checkout of commit 09f84fd, and its sign-off and hand-off have not finished.
+The stages through the detailed route ran once, unresumed, and repeat P13's
+trial figures exactly. The ECO stage stopped twice and was fixed each time
+(runs/, R4):
+
+- The resizer's antenna repair marked its guides congested after the ECO's
+  congested incremental route, and the detailed route refused them (DRT-0352).
+  The antenna rounds now place diodes by odb and route them through the
+  incremental route (1188c7f).
+- The router took the wire off a pin of two clock trunk nets without counting
+  an open, so extraction left them without parasitics. Every trunk net is now
+  routed whole before each detailed route of the ECO, and the stage stops on a
+  loaded net without parasitics (9a49d64).
+
+A clean run at the fixed commit (R6) was started and stopped, since its ECO
+would have repeated the second stop. No clean, unresumed run of the current
+commit has been made.
+
+Closed since R3: global-route overflow (0), the clock tree's structure (gates at
+their branch heads, every tree net balanced, SRAM clocks 0.5 ns ahead, the
+stage stopping on port registers beyond 0.5 ns), the calendar pin drivers at
+their pins, electrical repair in the ECO stage, the thread count pinned, the
+hand-off checks (`make handoff-check`, `make port-clock`), and the per-layer
+IR and EM reports.
+
+Open, each with its row in signoff/pending and its last measured figure:
+
+- slack (`dornie_tmx:slack:*`): R3 setup -1.507 ns, hold -0.695 ns.
+- clocks (`dornie_tmx:clocks:*`): R3 port skew 1.189 ns, clock slew 151.3 ps
+  at typical.
+- electrical (`dornie_tmx:electrical:*`): R3 169 slew and 86 capacitance
+  misses.
+- current density (`em_current_density`, own check): R3 104.5%.
+- The release run's sign-off, hand-off views, own checks and
+  `signoff run --release` have not finished. runs/signoff.csv holds R3's
+  figures.
+
+## Size
+
+The plan estimated about 32,000 instances, 10,588 flip-flops and about 22,000
+other cells. Synthesis gives 67,772 standard cells after scan replacement
+(13,611 flip-flops), about 68,000 instances. The flip-flops were close to the
+estimate, and the other cells were undercounted: the judge arithmetic of each
+port (about 2,000 cells a port), the 48-bit 12-to-1 select of each crossbar
+column, the register file's read path and the BIST's compare registers were
+not counted (doc/spec.rst, section Sizes, gives the table by unit, made by
+`scripts/unit_cells.py`). The specification's `cells` setting of 64,000 is a
+ceiling at twice the first estimate. The netlist is 6% over it, and the
+sign-off's size check, which allows 1.5 times the setting, passes.
 
 ## RTL freeze
 
@@ -62,89 +109,38 @@ since the area mapping left it a ripple chain inside the port, P10's worst place
 path at -0.439 ns (runs/, R1). It changes no function; bench, coverage and
 mutants pass on it.
 
-Synthesized cell area at the freeze: 1,355,589 um2 of standard cells (68,062
-cells, 13,603 of them scan flops) and 931,805 um2 of SRAM; with the adder unit,
-1,357,235 um2 and 67,772 cells. At 52% utilization the outline is a die of
-2619.54 x 1746.36 um with a core of 2584.80 x 1708.56 um.
-
-## What is closed and what is open
-
-Closed:
-
-- The specification, the ports and registers, the power grid derivation, the
-  design review with its review rounds (the architecture, the trial-run
-  changes and the floorplan after R1), and the test plan, in doc/.
-- The reference model (model/) and its directed cases (tests/cases/).
-- The full RTL at `STAGE_DEPTH` 1, frozen, with one reasoned change since.
-- The self-checking testbench (tb/): twelve runs, coverage 100% of lines and
-  branches with reasoned exclusions, mutants above their bars.
-- Constraints for `func`, `scan_shift` and `mbist` (constraints/), and the flow
-  from synthesis through scan replacement, floorplan, macros, pins, power grid,
-  placement, scan stitching (18 chains), clock tree, global and detailed routing,
-  metal and Activ fill and GDS (flow/, driven by the Makefile).
-- A floorplan whose nets need not cross a macro (P11): calendars in facing
-  pairs, history banks on the south edge, and placement rules that keep each
-  net within one calendar channel or west of the column. Placed WNS -0.119 ns
-  (target -0.35 ns), reset recovery +3.07 ns.
-- One `make signoff` from a clean checkout reaches the whole sign-off (R3, at
-  commit 108335c, resumed at d08d49c): a clean detailed route (0 violations,
-  0 antenna nets), and a sign-off in which routing, DRC, LVS and antenna pass
-  every check, as do equivalence, gate-level simulation, crossings, grid, IR
-  and power. Scan shift, the four-state
-  reset and BIST simulations and the pin order pass in the run, and the trunk
-  width check, as revised at 44bd9d6 to exempt pin access within 2 um of a
-  pin, passes on its final database.
-- An ECO stage on the routed block (flow/eco.tcl), run on a copy of R3's routed
-  database but not yet in a whole run.
-
-Open:
-
-- Timing: R3's sign-off misses setup by 1.507 ns at slow (calendar 4's
-  `A_DIN[35]`) and hold by 0.695 ns at slow and 0.517 ns at fast, from 2.7 ns
-  of clock skew between the calendar channels' gated branches and the rest of
-  the tree. The ECO stage took the flow's routed figures from -1.045 to -0.779 ns
-  setup and -0.580 to +0.060 ns hold at slow (-0.049 ns at fast), on a copy of
-  R3's routed database; the sign-off has not been run on that database.
-- Clocks: port skew 1.189 ns at slow against 0.5, and one clock pin at 151.3 ps
-  against 150 at typical (R3).
-- Electrical limits: 169 pins over their slew limit at slow, 86 over their
-  capacitance limit and two buffers at a fanout of 26, on long nets after
-  routing; the flow has no electrical repair after the tree (R3).
-- Routability margin: the global route leaves 99 overflow at the channels'
-  mouths (the detailed route clears it). 150 um channels route with none, at
-  48% utilization against the specification's 52% (probe P12, runs/).
-- Current density: one Metal5 strap segment of VDD beside the south 3W/4 tap,
-  over history bank 1, is at 104.5% of the allowed density (R3, `make
-  em-check`).
-- signoff/pending lists every sign-off failure of R3 with its figure and cause.
-- The design is not signed off.
-
-The locked limits state a planned size of `cells = 64000`, twice the
-requirements' "about 32,000 standard-cell instances", so the size check (1.5
-times the planned size) cannot flag a netlist up to 96,000 cells. Nothing fails
-under it, so it has no pending row.
+At 52% utilization the synthesized area (1,357,235 um2 of standard cells and
+931,805 um2 of SRAM) gives a die of 2619.54 x 1746.36 um with a core of
+2584.80 x 1708.56 um. The specification holds the die to that outline.
 
 ## Running
 
 The tools needed are the machine's `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3
 and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform in
-`$FLOW_HOME`.
+`$FLOW_HOME`. Every OpenROAD stage runs on 12 threads, set in the Makefile, so
+that a rebuild gives the same database.
 
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off, and the project's own checks (scan shift, four-state reset and BIST simulations on the final netlist, EM current density, clock trunk width, utilization, skew and insertion delay, pin order, floorplan) |
+| `make signoff` | the flow to GDS (with the ECO stage between the detailed route and the final stage) and the hand-off views, the whole sign-off, and the project's own checks |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
+| `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
 | `make bench-depths` | the workload at `STAGE_DEPTH` 1, 2 and 3 |
 
-`make signoff` reaches a verdict however dirty the layout: it sets
-`ROUTE_WITH_OVERFLOW=1`, so that overflow and router violations stand in the
-reports and in the sign-off's checks rather than stop the flow, leaves out the
-repair and the antenna repair on the global route (`GROUTE_REPAIR=0`,
-`GROUTE_ANTENNA=0`), and bounds the detailed router to 16 passes. The ECO stage
-(`make eco`, flow/eco.tcl) runs between the detailed route and the final stage;
-it came in after R3 and has run on a copy of R3's routed database only. `build/` holds every generated file and is not committed.
-The pin order of every edge is committed in handoff/pin_order.txt, generated by
-`make pin-order-update`.
+The own checks that `make signoff` runs after the sign-off cover what the
+sign-off does not measure: scan shift through every chain (`scan-sim`), the
+four-state reset simulation (`reset-sim`), memory BIST on the final netlist with
+a planted stuck cell (`bist-sim`), current density (`em-check`), the worst drop
+node of each rail (`ir-report`), clock trunk width (`check-trunk`), skew,
+insertion and utilization (`clock-report`), the clock at the port registers
+(`port-clock`), the pin order (`pin-order-check`), the floorplan rules
+(`check-floorplan`) and the hand-off views (`handoff-check`).
+
+`make signoff` sets `ROUTE_WITH_OVERFLOW=1`, so that a dirty route would stand
+in the reports and in the sign-off's checks rather than stop the flow. The
+routes' reports say whether it came into play. `build/` holds every generated
+file and is not committed. The pin order of every edge is committed in
+handoff/pin_order.txt, generated by `make pin-order-update`.
