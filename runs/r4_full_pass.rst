@@ -85,3 +85,21 @@ two nets whole. Every net on the trunk rule is now routed whole before each
 detailed route of the ECO, and the stage stops when a loaded net is left
 without parasitics (9a49d64). R6 would have reached the same database and
 was stopped in its detailed route. R4 was resumed a third time at 9a49d64.
+
+That resume passed the ECO: 9 trunk nets routed whole before each route, the
+same three antenna rounds, 3 antenna nets left, every loaded net annotated. But
+its extraction still read setup -13.169 ns at slow and -1.491 ns at fast. The
+worst path runs through calendar 5's BIST compare logic: a ``nand4_1`` and a
+``nor3_2`` (resized from ``nor3_1`` by the ECO) each drove about 0.48 pF, where
+the routed block had 0.07 pF on the same nets between the same cells::
+
+    1    0.484    8.553    6.456   10.723 v _105476_/Y (sg13g2_nand4_1)
+    1    0.463    5.001    7.658   18.381 ^ _105477_/Y (sg13g2_nor3_2)
+
+The ECO's incremental route ends congested, and the nets that it routes again
+go round the congestion, here about 2.4 mm for a 260 um connection through a
+channel's mouth. The setup repair and ``repair_design`` change such nets, so
+the ECO cannot close anything until its route keeps them on course. The
+sign-off target now passes the routed database on unchanged
+(``ECO_STAGE=0``, 7f589de), and R4 was resumed a fourth time at that commit,
+from its routed database.
