@@ -176,6 +176,15 @@ compares placements with each other only.
      - 0
      - not routed
      - register clock 3.52 to 3.88 ns at slow, port registers within 0.20 ns of the mean
+   * - R4
+     - 09f84fd, resumed at 1188c7f, 9a49d64 and 7f589de from its routed database
+     - ``make signoff``; sign-off on the routed block without the ECO stage
+     - -1.554 (sign-off, slow)
+     - -123.9 (sign-off, slow)
+     - -0.103 slow, -0.188 fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - port skew 0.397 ns, clock skew 0.696 ns (sign-off)
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -203,6 +212,8 @@ Records:
 - *P13: clock balance and the channels' mouths*, the tree's gate drivers, delay
   padding and early SRAM clocks, the calendar pin drivers and the global route
   without overflow, as trial stages.
+- *R4: the first full run with the balanced clock tree*, its clean route, the
+  ECO stage's three attempts and the sign-off target without it.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R3, drawn by

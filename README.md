@@ -10,10 +10,12 @@ sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
 The design is **not signed off**. The release run, R4, is `make signoff` from
-a clean checkout of commit 09f84fd; it stopped twice in its ECO stage and was
-resumed at commits 1188c7f and 9a49d64 from its routed database (runs/, R4).
-The last complete sign-off verdict is R3's, SIGNOFF OPEN (slack, clocks and
-electrical open). Figures below name the run that made them.
+a clean checkout of commit 09f84fd. It stopped twice in its ECO stage, and the
+sign-off target now leaves that stage out; R4 was resumed from its routed
+database at commit 7f589de (runs/, R4). On R4's final database the sign-off's
+clock checks pass (port skew 0.397 ns against 0.5, clock slew 146 ps against
+150), while setup misses by 1.554 ns at slow, hold by 0.103 and 0.188 ns, and
+112 pins break their slew limit. Figures below name the run that made them.
 
 ![dornie_tmx final layout of run R3](runs/layout_final.png)
 
@@ -39,21 +41,22 @@ the ten TopMetal2 supply taps). It is drawn by `make picture`.
 | global route overflow | none | 0 (R3: 99) | R4 |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds, 38 min | R4 |
 | routed timing before the ECO, flow's extraction | | setup -1.059 ns at slow, hold -0.090 ns slow and -0.211 ns fast (R3: -1.045, -0.580, -0.564) | R4 |
-| ECO, resizer's estimate | | setup -0.235 ns at slow, hold +0.052 ns slow and +0.050 ns fast, 1,143 cells added | R4 |
-| routed timing, sign-off | setup and hold met in every mode and corner | R3: setup -1.507 ns at slow, hold -0.695 ns at slow, -0.517 ns at fast | R3 |
-| port skew, sign-off | within 0.5 ns of the mean | R3: 1.189 ns | R3 |
+| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 112 slew, 73 capacitance and 2 fanout misses at slow (R3: 169, 86, 2) | R4, same run |
+| ECO stage | | left out of `make signoff`: its incremental route sent changed nets round its congestion (setup -13.2 ns after it) | R4 resumed at 9a49d64 |
+| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.554 ns at slow (`func`, `mbist`, 479 endpoints); hold -0.103 ns at slow, -0.188 ns at fast (R3: -1.507, -0.695, -0.517) | R4, `signoff --only slack,clocks,electrical` at 7f589de |
+| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | port skew 0.397 ns at slow, 0.330 typical, 0.284 fast; clock skew 0.696 ns, insertion 3.41 ns at slow; clock slew 146 ps (R3: 1.189 ns, 2.73 ns, 151.3 ps) | R4, same run |
 | static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | R3: VDD 9.58 mV (0.80%), VSS 9.25 mV (0.77%) | R3, `make ir-report` |
 | supply current density | under 60% of the LEF DC limit at 1.25 times peak | R3: 104.5% on bank 1's Metal5 VDD strap at the south 3W/4 tap | R3, `make em-check` |
 | scan shift, reset, BIST on the final netlist | pass | R3: 18 of 18 chains, pass, pass with the planted stuck cell caught | R3 |
-| whole sign-off | SIGNOFF PASS | R3: SIGNOFF OPEN; R4's sign-off is running | R3 |
+| whole sign-off | SIGNOFF PASS | R4's whole sign-off is running; R3: SIGNOFF OPEN | R3 |
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its run, R4, is `make signoff` from a clean
-checkout of commit 09f84fd, and its sign-off and hand-off have not finished.
-The stages through the detailed route ran once, unresumed, and repeat P13's
-trial figures exactly. The ECO stage stopped twice and was fixed each time
-(runs/, R4):
+Release 1.0 is not made. Its run, R4, is `make signoff` from a clean checkout
+of commit 09f84fd with an empty build folder. Every stage through the detailed
+route ran once, unresumed, at 12 threads, and repeated the trial figures of P13
+exactly. The ECO stage then stopped twice, and a third attempt finished but
+made timing worse (runs/, R4):
 
 - The resizer's antenna repair marked its guides congested after the ECO's
   congested incremental route, and the detailed route refused them (DRT-0352).
@@ -63,29 +66,44 @@ trial figures exactly. The ECO stage stopped twice and was fixed each time
   an open, so extraction left them without parasitics. Every trunk net is now
   routed whole before each detailed route of the ECO, and the stage stops on a
   loaded net without parasitics (9a49d64).
+- The ECO's incremental route sent the nets that it changed round its
+  congestion (0.48 pF where the routed block had 0.07 pF), and its extraction
+  read setup -13.2 ns. `make signoff` now leaves the ECO stage out
+  (`ECO_STAGE=0`, 7f589de), and R4 was resumed from its routed database at
+  that commit. Its sign-off runs on the routed block as routed.
 
-A clean run at the fixed commit (R6) was started and stopped, since its ECO
-would have repeated the second stop. No clean, unresumed run of the current
-commit has been made.
+Clean runs of ea4c932 (R5) and 1188c7f (R6) were started and stopped, since
+each would have reached the same routed database and the same stop in the ECO.
+No clean, unresumed run of the current commit has been made, and
+`signoff run --release` has not been run.
 
-Closed since R3: global-route overflow (0), the clock tree's structure (gates at
-their branch heads, every tree net balanced, SRAM clocks 0.5 ns ahead, the
-stage stopping on port registers beyond 0.5 ns), the calendar pin drivers at
-their pins, electrical repair in the ECO stage, the thread count pinned, the
-hand-off checks (`make handoff-check`, `make port-clock`), and the per-layer
-IR and EM reports.
+Closed since R3, on R4's database:
 
-Open, each with its row in signoff/pending and its last measured figure:
+- Global route without overflow (0, from 99), in 2 minutes.
+- Clocks: the tree's gates at their branch heads, every tree net balanced by
+  delay padding, the SRAM clocks 0.5 ns ahead, and the tree stage stopping on
+  port registers beyond 0.5 ns. The sign-off's clock checks pass (port skew
+  0.397 ns at slow, clock slew 146 ps at typical).
+- Hold at sign-off from -0.695 to -0.103 ns at slow and -0.517 to -0.188 ns at
+  fast; hold buffers after the tree from 4,365 to 3,292.
+- The calendar input pins' drivers at their pins (R3's 1.919 ns `A_DIN[35]`).
+- The thread count pinned, the hand-off checks (`make handoff-check`,
+  `make port-clock`), and the per-layer IR and EM reports.
 
-- slack (`dornie_tmx:slack:*`): R3 setup -1.507 ns, hold -0.695 ns.
-- clocks (`dornie_tmx:clocks:*`): R3 port skew 1.189 ns, clock slew 151.3 ps
-  at typical.
-- electrical (`dornie_tmx:electrical:*`): R3 169 slew and 86 capacitance
-  misses.
-- current density (`em_current_density`, own check): R3 104.5%.
-- The release run's sign-off, hand-off views, own checks and
-  `signoff run --release` have not finished. runs/signoff.csv holds R3's
-  figures.
+Open, each with its row in signoff/pending:
+
+- Slack (`dornie_tmx:slack:*`): setup -1.554 ns at slow, on weak gates that
+  drive long wires across the channels' mouths; hold -0.103 and -0.188 ns on
+  scan hops into output 4's read registers. The ECO stage that would repair
+  them is out of the run.
+- Electrical (`dornie_tmx:electrical:*`): 112 slew, 73 capacitance and 2 fanout
+  misses at slow, for the same reason.
+- Current density (`em_current_density`, own check): R3's 104.5%; R4's check
+  has not finished.
+- The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
+  its skew 0.70 ns against 0.3.
+- runs/signoff.csv holds R3's figures; R4's whole sign-off, its own checks and
+  its hand-off views have not finished.
 
 ## Size
 
