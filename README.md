@@ -17,12 +17,13 @@ clock checks pass (port skew 0.397 ns against 0.5, clock slew 146 ps against
 150), while setup misses by 1.554 ns at slow, hold by 0.103 and 0.188 ns, and
 112 pins break their slew limit. Figures below name the run that made them.
 
-![dornie_tmx final layout of run R3](runs/layout_final.png)
+![dornie_tmx final layout of run R4](runs/layout_final.png)
 
-The picture shows the final database of R3 (grey: cells; blue outlines: the
+The picture shows the final database of R4 (grey: cells; blue outlines: the
 eight calendars in four facing pairs in the east column and the two history
 banks on the south edge; pink and blue stripes: TopMetal1 straps; red marks:
-the ten TopMetal2 supply taps). It is drawn by `make picture`.
+the ten TopMetal2 supply taps). It is drawn by the layout picture scripts
+(`make picture`).
 
 ## Targets and results
 
