@@ -192,8 +192,17 @@ through the macro (the earlier strap widths, 2, 4 and 6 um, gave 96%, 97% and
 83%), but over 80 um of a strap about 400 um long that rise is small, and a
 result under 60% is expected. Outside the patch the current has spread into the
 macro's Metal4 pins and the other straps. The Metal4 stripe under the tap
-(91.2% in R3) lies inside the macro and is not changed. The next full run
-measures both.
+(91.2% in R3) lies inside the macro and is not changed.
+
+R4 measured it (``make em-check`` on R4's sign-off run). The same Metal5
+segment carries 9.69 mA at 1.25 times peak over its 18 um, 0.539 mA/um, 44.9%
+of the allowed density. The mesh current through the bank rose by 29% with the
+wider strap, as expected. The TopVia1 array above it passes 20.5 mA (36.9%),
+and the worst segment of the grid is now the bank's Metal4 VDD stripe under the
+tap, 2.43 mA over 2.81 um, 71.9% of the allowed density, down from 91.2%.
+Every layer is within 60% of the LEF limit at 1.25 times peak. The drop rose a
+little with 2.3 mW more power: 9.72 mV (0.81%) on VDD at the west edge of the
+column (1807.9, 718.2 um) and 9.42 mV (0.79%) on VSS (1812.0, 865.6 um).
 
 Each tap's current at peak came out as follows.
 

@@ -103,3 +103,84 @@ the ECO cannot close anything until its route keeps them on course. The
 sign-off target now passes the routed database on unchanged
 (``ECO_STAGE=0``, 7f589de), and R4 was resumed a fourth time at that commit,
 from its routed database.
+
+Sign-off
+========
+
+R4's fourth start ran the final stage, the GDS, the hand-off views and the
+whole sign-off on the routed block (``signoff 1.6d``, 8 jobs, 92 minutes, DRC
+the longest group at 89 minutes)::
+
+    SIGNOFF FAIL dornie_tmx (not signed off): 26 passed; failed: clocks, record;
+    open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The clock checks all pass; the group fails only on its pending row, which
+R4's start commit still held and which was removed since. The record check
+compares with runs/signoff.csv, which holds R3's figures (hold -0.695 ns
+against R4's -0.188). No ``--record`` or ``--release`` run has been made on R4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R4
+   * - setup at slow, ``func`` and ``mbist``
+     - -1.507 ns, 496 endpoints
+     - -1.554 ns, 479 endpoints
+   * - hold at slow, typical, fast
+     - -0.695, -0.527, -0.517 ns
+     - -0.103, -0.150, -0.188 ns
+   * - port skew at slow, typical, fast
+     - 1.189, 0.923, 0.748 ns
+     - 0.397, 0.330, 0.284 ns
+   * - clock skew, insertion at slow (sign-off)
+     - 2.73, 2.45 ns
+     - 0.696, 3.41 ns
+   * - clock pin slew at typical
+     - 151.3 ps
+     - 146.0 ps
+   * - slew, capacitance, fanout misses at slow
+     - 169, 86, 2
+     - 112, 73, 2
+   * - power
+     - 179.8 mW
+     - 182.0 mW
+   * - IR drop at peak, VDD and VSS
+     - 9.58, 9.25 mV
+     - 9.72, 9.42 mV
+   * - worst current density, share of the allowed
+     - 104.5% (Metal5 at the south 3W/4 tap)
+     - 71.9% (Metal4 of bank 1 under that tap); Metal5 44.9%
+   * - DRC, LVS, antenna, routing
+     - pass
+     - pass
+
+The worst setup path is the one read before the ECO: ``u_timebase.now[1]`` to
+output 3's ``trigger_seq[7]``, through a ``buf_1`` driving 0.167 pF and an
+``o21ai_1`` driving 0.099 pF across channel 1's mouth. The hold misses are
+scan hops into output 4's ``read_word`` registers at the channel's far end,
+whose clock arrives late against the hop's source (27 endpoints at slow, 299
+at fast). Both are what the ECO stage was to repair.
+
+The own checks all passed on R4's final database: scan shift through 18 of 18
+chains, the four-state reset simulation on RTL and netlist, BIST with the
+planted stuck cell in calendar 5 caught (fail mask 0000100000), current density
+(worst 71.9%), IR (VDD 9.72 mV, 0.81%), clock trunks (9 of 9), the clock report
+(port registers at most 0.398 ns from the mean at slow, 0.285 ns at fast), the
+pin order and the floorplan rules (46 of 46).
+
+What failed or went unchecked
+=============================
+
+- No run of the current commit is clean and unresumed. R4 ran unresumed
+  through the detailed route only.
+- The ECO stage is out of ``make signoff``; its own route must keep the
+  changed nets on course before it can repair the setup, hold and electrical
+  misses above.
+- The sign-off was not run again with the renewed pending list, nor with
+  ``--record`` or ``--release``.
+- The hand-off check passed on R4's views: the pin check, the block session
+  (every view read without a warning, every instance linked, ``check_setup``
+  clean) and the wrapper session (model, abstract and netlist agree on every
+  pin, every pin reached).

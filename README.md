@@ -12,10 +12,12 @@ and runs a March C- memory BIST over its ten macros.
 The design is **not signed off**. The release run, R4, is `make signoff` from
 a clean checkout of commit 09f84fd. It stopped twice in its ECO stage, and the
 sign-off target now leaves that stage out; R4 was resumed from its routed
-database at commit 7f589de (runs/, R4). On R4's final database the sign-off's
-clock checks pass (port skew 0.397 ns against 0.5, clock slew 146 ps against
-150), while setup misses by 1.554 ns at slow, hold by 0.103 and 0.188 ns, and
-112 pins break their slew limit. Figures below name the run that made them.
+database at commit 7f589de (runs/, R4). Its sign-off ends SIGNOFF FAIL: 26
+groups pass, slack and electrical are open on their pending rows, and clocks
+and record fail only on the pending list and runs/signoff.csv left from R3
+(the clock checks themselves pass). Setup misses by 1.554 ns at slow, hold by
+0.103 and 0.188 ns, and 112 pins break their slew limit. Every own check
+passes, current density among them. Figures below name the run that made them.
 
 ![dornie_tmx final layout of run R4](runs/layout_final.png)
 
@@ -46,10 +48,14 @@ the ten TopMetal2 supply taps). It is drawn by the layout picture scripts
 | ECO stage | | left out of `make signoff`: its incremental route sent changed nets round its congestion (setup -13.2 ns after it) | R4 resumed at 9a49d64 |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.554 ns at slow (`func`, `mbist`, 479 endpoints); hold -0.103 ns at slow, -0.188 ns at fast (R3: -1.507, -0.695, -0.517) | R4, `signoff --only slack,clocks,electrical` at 7f589de |
 | clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | port skew 0.397 ns at slow, 0.330 typical, 0.284 fast; clock skew 0.696 ns, insertion 3.41 ns at slow; clock slew 146 ps (R3: 1.189 ns, 2.73 ns, 151.3 ps) | R4, same run |
-| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | R3: VDD 9.58 mV (0.80%), VSS 9.25 mV (0.77%) | R3, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | R3: 104.5% on bank 1's Metal5 VDD strap at the south 3W/4 tap | R3, `make em-check` |
-| scan shift, reset, BIST on the final netlist | pass | R3: 18 of 18 chains, pass, pass with the planted stuck cell caught | R3 |
-| whole sign-off | SIGNOFF PASS | R4's whole sign-off is running; R3: SIGNOFF OPEN | R3 |
+| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.72 mV (0.81%) at (1807.9, 718.2 um), VSS 9.42 mV (0.79%) at (1812.0, 865.6 um); sign-off `ir` passes | R4, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 71.9% of the allowed density, bank 1's Metal4 VDD stripe under the south 3W/4 tap; the widened Metal5 strap there 44.9% (R3: 104.5%) | R4, `make em-check` |
+| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains; reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R4, `make scan-sim reset-sim bist-sim` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R4, `make check-trunk` |
+| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.86 to 3.91 ns at slow (mean 3.41), 1.23 to 1.76 ns at fast; port registers at most 0.398 ns from the mean | R4, `make clock-report` |
+| utilization, routed | measured | 64.7% of the core with macros, 55.3% less the macros | R4, `make clock-report` |
+| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R4, `make pin-order-check check-floorplan` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; slack and electrical open; clocks and record fail on the pending list and runs/signoff.csv left from R3 | R4, `make signoff` |
 
 ## Release 1.0
 
@@ -99,12 +105,12 @@ Open, each with its row in signoff/pending:
   them is out of the run.
 - Electrical (`dornie_tmx:electrical:*`): 112 slew, 73 capacitance and 2 fanout
   misses at slow, for the same reason.
-- Current density (`em_current_density`, own check): R3's 104.5%; R4's check
-  has not finished.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
-  its skew 0.70 ns against 0.3.
-- runs/signoff.csv holds R3's figures; R4's whole sign-off, its own checks and
-  its hand-off views have not finished.
+  its skew 0.70 ns in the sign-off's measure against 0.3.
+- runs/signoff.csv holds R3's figures, so the record check fails; no
+  `signoff run --record` and no `signoff run --release` has been run on R4.
+  R4's own sign-off read the pending list of its start commit, whose clocks row
+  no longer has anything under it (removed since).
 
 ## Size
 
@@ -144,7 +150,7 @@ that a rebuild gives the same database.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS (with the ECO stage between the detailed route and the final stage) and the hand-off views, the whole sign-off, and the project's own checks |
+| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off, and the project's own checks (the ECO stage runs only with `ECO_STAGE=1`) |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
 | `make bench-depths` | the workload at `STAGE_DEPTH` 1, 2 and 3 |
