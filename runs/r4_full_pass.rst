@@ -184,3 +184,33 @@ What failed or went unchecked
   (every view read without a warning, every instance linked, ``check_setup``
   clean) and the wrapper session (model, abstract and netlist agree on every
   pin, every pin reached).
+
+Hand-off views
+==============
+
+``make handoff`` wrote, from R4's final database: ``dornie_tmx.gds``,
+``dornie_tmx.lef`` (1,134 signal pins and the ten TopMetal2 taps as VDD and
+VSS pins, checked against handoff/pin_order.txt and the grid), Liberty and
+SPEF at slow, typical and fast, the final netlist, and the SDC of ``func``,
+``scan_shift`` and ``mbist``. The pin order regenerated from the final
+database is unchanged. Clock arrival at the port registers
+(``make port-clock``, slow, no derates)::
+
+    clock clk mean arrival 3.413 ns over 13550 registers
+    group            clock ports sinks   min_ns  mean_ns   max_ns  min-mean  max-mean
+    trigger outputs  clk     120   120    3.412    3.575    3.810    -0.001    +0.398
+    vec_in           clk     144   144    3.427    3.435    3.459    +0.014    +0.046
+    vec_out          clk     144   144    3.385    3.393    3.405    -0.028    -0.008
+
+``make handoff-check``::
+
+    PASS: every pin shape on its edge, layer and centre as in handoff/pin_order.txt
+    result: pass (every view read without a warning, every instance linked, check_setup clean)
+    result: pass (the top linked to the model, the abstract, the model and the netlist agree on every pin, check_setup clean, every pin reached)
+
+``make em-check`` (1.25 times peak, share of 60% of the LEF limit)::
+
+    Metal4       71.9%  Metal4 segment of VDD from (1956.94, 38.54) to (1958.14, 55.557), 2.425 mA over 2.81 um
+    Metal5       44.9%  Metal5 segment of VDD from (1948.11, 40.46) to (1950.45, 38.72), 9.694 mA over 18.00 um
+    TopMetal1    53.3%  TopMetal1 segment of VSS from (2192.95, 1722.3) to (2194.9, 1730.41), 47.963 mA over 10.00 um
+    VDD  south x  1954.655 um    33.41 mA    41.77 mA
