@@ -91,9 +91,13 @@ Closed since R3, on R4's database:
   delay padding, the SRAM clocks 0.5 ns ahead, and the tree stage stopping on
   port registers beyond 0.5 ns. The sign-off's clock checks pass (port skew
   0.397 ns at slow, clock slew 146 ps at typical).
-- Hold at sign-off from -0.695 to -0.103 ns at slow and -0.517 to -0.188 ns at
-  fast; hold buffers after the tree from 4,365 to 3,292.
+- Current density: the Metal5 SRAM straps widened under the taps; worst 71.9%
+  of the allowed density at 1.25 times peak (R3: 104.5%).
 - The calendar input pins' drivers at their pins (R3's 1.919 ns `A_DIN[35]`).
+
+Improved but open: hold at sign-off from -0.695 to -0.103 ns at slow and from
+-0.517 to -0.188 ns at fast, with hold buffers after the tree down from 4,365
+to 3,292.
 - The thread count pinned, the hand-off checks (`make handoff-check`,
   `make port-clock`), and the per-layer IR and EM reports.
 
