@@ -10,11 +10,13 @@ edge. The pattern sequencer's vector bus passes through the block from north to
 south. The chip grid feeds the block through ten TopMetal2 taps on the north and
 south edges.
 
-The block is not signed off. Every measured figure in these notes comes from run
-R3 and is marked with it. R3 is ``make signoff`` from a clean checkout of commit
-108335c, resumed at d08d49c, and its sign-off run on that final database. The
-release run will replace each R3 figure with its own. Until then the figures
-describe R3's database only.
+The block is not signed off. Every measured figure in these notes comes from
+run R4 and is marked with it. R4 is ``make signoff`` from a clean checkout of
+commit 09f84fd, resumed from its routed database at 1188c7f, 9a49d64 and
+7f589de. The last resume (7f589de) leaves the ECO stage out, so R4's final
+database is its routed block without an ECO, and its sign-off run, its own
+checks and its hand-off views are all on that database. R3 (commit 108335c,
+resumed at d08d49c) is named only where a figure is compared with it.
 
 
 Views
@@ -51,9 +53,38 @@ then reads the netlist with the kit's cells, the slow parasitics and the
 functional constraints, and reads a top that holds the block as a macro from its
 abstract and slow model alone. In that top the abstract, the model and the
 netlist give the same 1,134 signal pins, and the router's pin access reaches all
-1,136 pins from outside the outline (R3 views). The model gives the block's
-worst port slacks to within 0.3 ns of the block's own analysis at the slow
-corner (R3).
+1,136 pins from outside the outline, with 3,522 access points (``make
+handoff-check``, R4 views at 7f589de). The model's worst port slacks differ
+from the block's own analysis at the slow corner by up to 0.39 ns (R4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - worst port path, slow
+     - block, R4
+     - model in a top, R4
+     - endpoint
+   * - setup from the inputs
+     - -0.29 ns
+     - -0.12 ns
+     - ``ev_valid[0]``, port 0's input clock gate
+   * - hold from the inputs
+     - +0.04 ns
+     - +0.28 ns
+     - ``scan_in_17``
+   * - setup to the outputs
+     - +1.57 ns
+     - +1.27 ns
+     - ``ev_ready[2]``
+   * - hold to the outputs
+     - +0.38 ns
+     - -0.01 ns
+     - ``vec_out[105]``
+
+The model is optimistic by 0.17 ns for setup and 0.24 ns for hold at the
+inputs, and pessimistic at the outputs, where it shows ``vec_out[105]`` 0.01 ns
+short of hold that the block itself meets by 0.38 ns.
 
 
 Pins
@@ -195,11 +226,11 @@ Every minimum delay is 0 ns. The asynchronous inputs have no hold check.
 
 The chip balances its own registers at the block's ports against the clock
 arrival at the block's port registers, at both corners. The table gives that
-arrival from the block's clock pin, without derates (R3, ``make port-clock`` on
-R3's final database and its hand-off parasitics). The mean of all registers of
-``clk`` is 2.452 ns at the slow corner and 1.075 ns at the fast one, and of
-``pclk`` 0.870 ns and 0.371 ns. The timing models hold these arrivals in their
-arcs.
+arrival from the block's clock pin, without derates (R4, ``make port-clock`` at
+7f589de on R4's final database and its hand-off parasitics). The mean of all
+registers of ``clk`` is 3.413 ns at the slow corner and 1.472 ns at the fast
+one, and of ``pclk`` 0.883 ns and 0.376 ns. The timing models hold these
+arrivals in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -207,50 +238,52 @@ arcs.
 
    * - port registers
      - clock
-     - slow, min / mean / max (ns), R3
-     - fast, min / mean / max (ns), R3
+     - slow, min / mean / max (ns), R4
+     - fast, min / mean / max (ns), R4
    * - event inputs, with the ports' clock gates
      - ``clk``
-     - 1.528 / 2.305 / 2.423
-     - 0.679 / 1.011 / 1.075
+     - 2.598 / 3.350 / 3.540
+     - 1.120 / 1.445 / 1.529
    * - ``ev_ready``
      - ``clk``
-     - 2.241 / 2.348 / 2.397
-     - 0.973 / 1.023 / 1.062
+     - 3.389 / 3.422 / 3.540
+     - 1.452 / 1.473 / 1.527
    * - trigger outputs
      - ``clk``
-     - 2.317 / 3.040 / 3.641
-     - 1.031 / 1.423 / 1.823
+     - 3.412 / 3.575 / 3.810
+     - 1.459 / 1.588 / 1.757
    * - ``vec_in``
      - ``clk``
-     - 2.275 / 2.391 / 2.405
-     - 1.013 / 1.059 / 1.072
+     - 3.427 / 3.435 / 3.459
+     - 1.478 / 1.497 / 1.507
    * - ``vec_out``
      - ``clk``
-     - 2.351 / 2.361 / 2.383
-     - 1.013 / 1.021 / 1.038
+     - 3.385 / 3.393 / 3.405
+     - 1.451 / 1.457 / 1.471
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
-     - 2.354 / 2.366 / 2.378
-     - 1.025 / 1.030 / 1.035
+     - 3.397 / 3.402 / 3.408
+     - 1.460 / 1.470 / 1.479
    * - APB inputs, with the bridge's clock gate
      - ``pclk``
-     - 0.350 / 0.869 / 0.896
-     - 0.145 / 0.368 / 0.379
+     - 0.354 / 0.879 / 0.910
+     - 0.147 / 0.371 / 0.384
    * - APB outputs
      - ``pclk``
-     - 0.852 / 0.858 / 0.865
-     - 0.361 / 0.366 / 0.375
+     - 0.866 / 0.872 / 0.882
+     - 0.367 / 0.373 / 0.384
 
-The trigger output registers of the calendar channels arrive up to 1.189 ns after
-the mean at the slow corner and 0.748 ns at the fast one, which is R3's open port
-skew. The earliest event input endpoints are the ports' input clock gates, whose
-enable is checked at the gate's own clock pin.
+The trigger output registers arrive up to 0.398 ns after the mean at the slow
+corner and 0.284 ns at the fast one. The sign-off measures R4's port skew as
+0.397 ns at slow, 0.330 ns at typical and 0.284 ns at fast, inside its 0.5 ns.
+The earliest event input endpoints are the ports' input clock gates, 0.815 ns
+before the mean at slow, whose enable is checked at the gate's own clock pin.
 
-At the slow corner R3's worst port paths, in the block's own analysis, are
--0.20 ns setup from the event inputs (port 0's input clock gate), -0.16 ns hold
-from the scan inputs in ``func``, +0.64 ns setup to the trigger outputs and
-+0.31 ns hold to ``ev_ready`` (``make handoff-check``, R3 views).
+At the slow corner R4's worst port paths, in the block's own analysis, are
+-0.29 ns setup from the event inputs (port 0's input clock gate), +0.04 ns hold
+from the scan inputs in ``func``, +1.57 ns setup to ``ev_ready`` and +0.38 ns
+hold to ``vec_out`` (``make handoff-check``, R4 views at 7f589de). The table
+under Views gives the timing model's figures for the same paths.
 
 
 APB crossing
@@ -320,7 +353,7 @@ reset synchronizers are in none of them.
 
    * - chains
      - clock
-     - length (flops), R3
+     - length (flops), R4
      - ports
    * - 0 to 4, 6 to 17
      - ``clk``
@@ -331,9 +364,10 @@ reset synchronizers are in none of them.
      - 67
      - ``scan_in_5``, ``scan_out_5``
 
-R3's final netlist holds 13,603 scan flops. A shift through every chain passes in
-simulation on that netlist (``make scan-sim``, R3). In ``func`` and ``mbist``
-``scan_en`` must be held low.
+R4's final netlist holds 13,603 scan flops. A shift through every chain passes
+in simulation on that netlist, every chain at its stitched length (``make
+scan-sim``, R4 at 7f589de). In ``func`` and ``mbist`` ``scan_en`` must be held
+low.
 
 Memory BIST
 -----------
@@ -346,7 +380,8 @@ background, 5,120 operations.
    before the BIST mode rises.
 3. ``mbist_done`` rises within 5,200 ``clk`` cycles of the BIST mode rising
    (36.4 us at 7.0 ns) and stays high. The clean run took 5,131 cycles in the
-   simulation of R3's final netlist (``make bist-sim``, R3).
+   simulation of R4's final netlist, and a stuck cell planted in macro 5 raised
+   ``mbist_fail`` with that macro's mask bit (``make bist-sim``, R4 at 7f589de).
 4. ``mbist_fail`` is high if any macro failed, and can rise before
    ``mbist_done``. The fail mask, one bit a macro, is in ``STATUS`` bits 25:16.
 5. Drop ``mbist_en``. The calendars are swept for 256 cycles, and ``ev_ready``
@@ -371,63 +406,106 @@ VSS tap, centre to centre.
    * - tap
      - net
      - centre (um)
-     - at peak (mA), R3
-     - at 1.25 times peak (mA), R3
+     - at peak (mA), R4
+     - at 1.25 times peak (mA), R4
    * - north W/6
      - VDD
      - 426.590, 1737.910
-     - 27.02
-     - 33.77
+     - 26.96
+     - 33.70
    * - north W/6
      - VSS
      - 446.590, 1737.910
-     - 28.93
-     - 36.16
+     - 28.94
+     - 36.18
    * - north W/2
      - VDD
      - 1299.770, 1737.910
-     - 29.49
-     - 36.87
+     - 29.33
+     - 36.66
    * - north W/2
      - VSS
      - 1319.770, 1737.910
-     - 31.51
-     - 39.39
+     - 31.43
+     - 39.29
    * - north 5W/6
      - VDD
      - 2172.950, 1737.910
-     - 36.01
-     - 45.01
+     - 36.85
+     - 46.07
    * - north 5W/6
      - VSS
      - 2192.950, 1737.910
-     - 37.70
-     - 47.12
+     - 38.37
+     - 47.97
    * - south W/4
      - VDD
      - 644.885, 8.450
-     - 25.27
-     - 31.59
+     - 25.15
+     - 31.44
    * - south W/4
      - VSS
      - 664.885, 8.450
-     - 22.81
-     - 28.51
+     - 22.76
+     - 28.45
    * - south 3W/4
      - VDD
      - 1954.655, 8.450
-     - 32.04
-     - 40.05
+     - 33.41
+     - 41.77
    * - south 3W/4
      - VSS
      - 1974.655, 8.450
-     - 28.88
-     - 36.10
+     - 30.20
+     - 37.75
 
 The currents come from the sign-off's static analysis at the peak workload's
-power, 179.8 mW, which is 149.8 mA a rail (``make em-check``, R3). The chip's
-feed to the busiest tap carries 47.1 mA at 1.25 times peak, so it needs at
-least 4.9 um of TopMetal2 under 60% of the LEF's DC limit (9.6 mA/um).
+power, 182.0 mW, which is 151.7 mA a rail (``make em-check``, R4 at 7f589de).
+The chip's feed to the busiest tap (north 5W/6 VSS) carries 48.0 mA at 1.25
+times peak, so it needs at least 5.0 um of TopMetal2 under 60% of the LEF's DC
+limit (9.6 mA/um).
+
+Inside the block every grid segment and via array stays under 60% of the DC
+limit at 1.25 times peak. The table gives the worst of each layer as a share of
+that 60% budget (``make em-check``, R4 at 7f589de).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - layer
+     - share, R4
+     - worst segment or via array
+   * - Metal1
+     - 43.6%
+     - VSS, (1766.33, 744.66) um, 0.262 mA/um
+   * - Via1 to Via4
+     - 26.0%
+     - VSS stack under the south W/4 tap, (664.585, 18.805) um, 0.0624 mA a cut
+   * - Metal4
+     - 71.9%
+     - VDD stripe under the south 3W/4 tap, (1956.94, 38.54) to (1958.14,
+       55.557) um, 0.863 mA/um
+   * - Metal5
+     - 44.9%
+     - VDD strap over history bank 1 beside the south 3W/4 tap, (1948.11,
+       40.46) um, 18 um wide, 0.539 mA/um
+   * - TopVia1
+     - 36.9%
+     - VDD array under the south 3W/4 tap, 66 cuts, 0.310 mA a cut
+   * - TopMetal1
+     - 53.3%
+     - VSS under the north 5W/6 tap, 4.796 mA/um
+   * - TopVia2
+     - 19.2%
+     - VDD array of the north 5W/6 tap, 40 cuts, 1.152 mA a cut
+   * - TopMetal2
+     - 31.3%
+     - VSS tap north 5W/6, 3.005 mA/um
+
+The worst in the block is the Metal4 stripe at 71.9% of the budget, which is
+43.1% of the DC limit. R3's Metal5 strap at the same place was at 104.5%, before
+the straps beside the taps were widened.
 
 The specification limits the static drop to 2% of 1.20 V (24.0 mV) per rail at
 1.25 times peak. The block's drop and the chip grid's drop up to the taps add, so
@@ -438,24 +516,26 @@ the limit is shared between them.
    :widths: 12 22 22 22 22
 
    * - rail
-     - block, at peak, R3
-     - block, at 1.25 times peak, R3
-     - left to the chip grid, R3
-     - worst node, R3
+     - block, at peak, R4
+     - block, at 1.25 times peak, R4
+     - left to the chip grid, R4
+     - worst node, R4
    * - VDD
-     - 9.58 mV (0.80%)
-     - 11.97 mV (1.00%)
-     - 12.03 mV (1.00%)
-     - (1812.2, 718.2) um, at the column's west edge
+     - 9.72 mV (0.81%)
+     - 12.15 mV (1.01%)
+     - 11.85 mV (0.99%)
+     - (1807.92, 718.20) um, a filler at the column's west edge beside
+       calendar 5
    * - VSS
-     - 9.25 mV (0.77%)
-     - 11.57 mV (0.96%)
-     - 12.43 mV (1.04%)
-     - (2108.4, 487.6) um, in the channel of calendars 6 and 7
+     - 9.42 mV (0.79%)
+     - 11.78 mV (0.98%)
+     - 12.22 mV (1.02%)
+     - (1812.00, 865.62) um, a filler at the column's west edge beside
+       calendar 4
 
-The drops are read by ``make ir-report`` from R3's sign-off run, which fed the
-block at the ten taps as ideal sources. *Dornie-TMX power grid* derives the
-block's grid.
+The drops are read by ``make ir-report`` from R4's sign-off run (7f589de),
+which fed the block at the ten taps as ideal sources. *Dornie-TMX power grid*
+derives the block's grid.
 
 
 Routing and keep-outs
@@ -471,20 +551,41 @@ grid stops at the block's edge and joins it only at the ten taps.
 State and open items
 ====================
 
-The figures above come from R3, which is commit 108335c resumed at d08d49c, its
-final database and its sign-off run, with the views written by ``make handoff``
-on that database. R3's sign-off ends SIGNOFF OPEN, and these items are open:
+The figures above come from R4 (commit 09f84fd, resumed at 1188c7f, 9a49d64
+and, for its final database, its sign-off and its own checks, 7f589de), with the
+views written by ``make handoff`` on its routed block. The final database has no
+ECO, because ``make signoff`` leaves the ECO stage out at 7f589de. Its
+incremental route sent the nets that it changed round its own congestion.
 
-- Setup misses by 1.507 ns at the slow corner inside the calendar channels and
-  hold by 0.695 ns at slow and 0.517 ns at fast. At the ports the block misses
-  setup by 0.20 ns from the event inputs and hold by 0.16 ns from the scan
-  inputs (slow).
-- Port skew is 1.189 ns at the slow corner against the sign-off's 0.5 ns, from
-  the trigger output registers.
-- 169 pins are over their slew limit and 86 over their capacitance limit.
-- One Metal5 VDD strap segment beside the south 3W/4 tap is at 104.5% of the
-  allowed current density.
-- The ECO stage that repairs the routed timing has not been part of a whole run.
+R4's sign-off ends SIGNOFF FAIL, and the block is not signed off. Two of its
+failures are bookkeeping at 7f589de. The clocks check fails only because a
+pending row for the clock checks was still listed while every clock check
+passed, and the record check fails because the committed run table held R3's
+figures. Slack and electrical are open. DRC, LVS, antennas, routing, the
+power grid and the IR check pass. The project's own checks in the same run
+pass: scan shift, the four-state reset simulation on RTL and netlist, BIST,
+current density, clock trunk width, pin order and the hand-off check. The
+floorplan and scan check passes 46 items and skips one, the halo check by cell,
+because it reads the placement before legalization, so the halo there rests on
+the cut rows alone.
 
-The release run will replace every R3 figure in these notes, the tap currents
-and drops included, and will state whether the block is signed off.
+These items are open:
+
+- Setup misses by 1.554 ns at the slow corner in ``func`` and ``mbist`` (479
+  endpoints), on weak gates that drive long wires across the calendar channels'
+  mouths. Hold misses by 0.103 ns at slow, 0.150 ns at typical and 0.188 ns at
+  fast, on scan hops into output 4's read registers. At the ports the block
+  misses setup by 0.29 ns from the event inputs (slow).
+- 112 pins are over their slew limit, 73 over their capacitance limit and 2
+  over their fanout limit at slow. Nothing repairs them after routing while
+  the ECO stage is out of the run.
+- The clock tree's mean insertion is 3.41 ns at slow and its skew 0.696 ns,
+  against the 2 ns and 0.3 ns aimed at. The sign-off's clock checks pass.
+  Port budgets count from the mean arrival, so the insertion costs no port
+  time, but it costs power and on-chip variation.
+- No clean, unresumed run of 7f589de has been made.
+
+Closed since R3: the port skew (0.397 ns at slow, from 1.189 ns), the current
+density (worst 71.9% of the budget, from R3's 104.5%) and hold from the scan
+inputs at the ports (+0.04 ns, from -0.16 ns). No figure in these notes is
+still R3's.
