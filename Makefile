@@ -23,7 +23,7 @@ KIT_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(B)/kit/$(SR
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef
 SDC := constraints/func.sdc constraints/mbist.sdc constraints/scan_shift.sdc constraints/dornie_tmx.sdc \
   constraints/scan_ports.sdc /opt/signoff/sdc.tcl
-OPENROAD_SCRIPTS := flow/kit.tcl $(PLATFORM_DIR)/setRC.tcl
+OPENROAD_SCRIPTS := flow/kit.tcl flow/rc.tcl $(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: synth scan floorplan macros pins pdn stitch place congestion flow-ci check-floorplan clean-flow FORCE
 
@@ -421,6 +421,9 @@ $(B)/reports/clock_%.txt: $(B)/clock_%.key
 # of them did.
 SIGNOFF_RUN := build/signoff/dornie_tmx
 SIGNOFF_JOBS ?= 8
+# The sign-off writes its figures to runs/signoff.csv (--record), to be committed with the run's record.
+# SIGNOFF_FLAGS= runs it without.
+SIGNOFF_FLAGS ?= --record
 
 # The pass must reach a verdict however dirty, so the route stages go on past overflow and router
 # violations, which then stand in their reports and in the sign-off's routing checks. The routes' own
@@ -431,6 +434,16 @@ OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-r
 .PHONY: signoff
 signoff: $(B)/10_final.gds handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) EM_RUN=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
+
+# RELEASE BARS
+# The release bars on the database that make signoff built, in a folder of their own, so that it can run
+# beside that sign-off once the final database and the hand-off views are written. It builds nothing.
+RELEASE_RUN := build/signoff/release
+RELEASE_JOBS ?= 6
+.PHONY: release-check
+release-check:
+	test -f $(B)/10_final.gds -a -f $(H)/dornie_tmx.lef
+	signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_JOBS) --out $(RELEASE_RUN) --release

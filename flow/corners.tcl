@@ -54,3 +54,31 @@ proc report_corners {file title} {
     report_checks -path_delay min -scenes $corner -format end -group_path_count 10 -digits 3 >> $file
   }
 }
+
+# Reads one extracted SPEF at every loaded corner with its capacitance factor from flow/rc.tcl, as sign-off
+# times its corners: a copy for each corner states the factor in its C_UNIT line.
+proc read_corner_spef {spef} {
+  foreach corner $::corners {
+    set copy [file rootname $spef]_$corner.spef
+    set factor [dict get $::rc_scale $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $factor PF\$" $copy} found] || $found != 1} {
+      error "$copy does not state C_UNIT $factor PF"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# Worst and total setup and hold slack at each loaded corner, one line each, as the stage reports give them.
+proc corner_slacks {stage} {
+  global corners
+  set lines {}
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner $stage \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+  puts [join $lines "\n"]
+  return $lines
+}

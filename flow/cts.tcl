@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 read_db $build/7_place.odb
 read_constraints func
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 

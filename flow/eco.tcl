@@ -16,7 +16,7 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
 
 read_db $build/9_route.odb
 read_clocked_constraints
-source $platform/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 set step_start [clock seconds]
@@ -27,19 +27,6 @@ proc lap {step} {
   lappend step_times $step $seconds
   puts "eco step $step: $seconds s"
   set step_start [clock seconds]
-}
-
-proc corner_slacks {stage} {
-  global corners
-  set lines {}
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    lappend lines [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner $stage \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
-  puts [join $lines "\n"]
-  return $lines
 }
 
 # Master, location and orientation of every cell, by name.
@@ -71,9 +58,7 @@ proc net_pins {} {
 # EXTRACTED PARASITICS
 # The kit's rules serve both corners, as in the final stage.
 exec env ECO_EXTRACT_TO=$build/9_2_eco_before.spef openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
-foreach corner $corners {
-  read_spef -corner $corner $build/9_2_eco_before.spef
-}
+read_corner_spef $build/9_2_eco_before.spef
 set slacks [corner_slacks extracted_before]
 lap extract_before
 
@@ -394,9 +379,7 @@ if {[llength $untraced] > 0} {
     [join [lmap {line net} $untraced {set net}] {, }]"
 }
 write_spef $build/9_2_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/9_2_eco.spef
-}
+read_corner_spef $build/9_2_eco.spef
 
 # Every driver with a load must be annotated, or the route has left an open that the router did not count.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}

@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/corners.tcl
 
 read_db $build/9_2_eco.odb
+source flow/rc.tcl
 read_clocked_constraints
 global_connect
 
@@ -21,13 +22,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $fill $build/10_final.v
 
 # PARASITICS
-# One extraction with the kit's rules serves both corners here, since sign-off extracts its own.
+# One extraction with the kit's rules serves both corners, each timed with its capacitance factor, as
+# sign-off times them.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/10_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/10_final.spef
-}
+read_corner_spef $build/10_final.spef
 
 report_corners $build/reports/final_timing.txt "routed, extracted parasitics"
 report_design_area

@@ -8,7 +8,7 @@ read_constraints func
 # placement keeps the case, because its resizer stops on the enable's net (RSZ-2008).
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0.0 -clock clk [get_ports scan_en]
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # GROUPS

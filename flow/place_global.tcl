@@ -2,7 +2,7 @@ source flow/kit.tcl
 
 read_db $build/6_pdn.odb
 read_constraints func
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -3,7 +3,7 @@ source flow/kit.tcl
 set mode $::env(MODE)
 read_db $build/7_place.odb
 read_constraints $mode
-source $platform/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 read_db $build/9_1_groute.odb
 read_clocked_constraints
-source $platform/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 
 # DANGLING BUFFERS

@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 read_db $build/8_cts.odb
 read_clocked_constraints
-source $platform/setRC.tcl
+source flow/rc.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -187,24 +187,60 @@ if {$overflow > 0 || $dropped > 0} {
   close $out
 }
 
-# REPAIR ON ROUTED WIRES
-# The block is repaired after the tree on placement parasitics and in the ECO stage on extracted ones, not
-# here: on R2's route the hold repair ran for over 15 minutes without converging. GROUTE_REPAIR=1 turns it
-# on for a trial, with transitions held to the same 1.0 ns as in placement.
-if {[info exists ::env(GROUTE_REPAIR)] && $::env(GROUTE_REPAIR)} {
+# REPAIR ON THE GLOBAL ROUTE
+# Placement estimates miss the detours of the global route: on R4 the worst path's last gate, an o21ai_1,
+# was estimated at 56 fF after the tree and routed at 110 fF (1.66 ns of slew at sign-off), and setup fell
+# from -0.11 ns after the tree to -1.55 ns at sign-off. So the design rules and timing are repaired once more
+# on the global route's parasitics, with the capacitance factors of flow/rc.tcl. Transitions are held to
+# the same 1.0 ns as in placement, and limits get 10% (slew) and 15% (capacitance) to spare for the
+# detailed route. Setup is repaired with 50 ps to spare, since extraction read the worst path 0.3 ns worse
+# than the global route did (R4); hold with the 50 ps of the tree stage. On R2's route, with a tree 2.7 ns
+# wide, the hold repair here had not ended after 15 minutes; GROUTE_REPAIR=0 leaves the stage out for a
+# trial.
+set groute_repair [expr {[info exists ::env(GROUTE_REPAIR)] ? $::env(GROUTE_REPAIR) : 1}]
+if {$groute_repair} {
+  set repair_start [clock seconds]
   estimate_parasitics -global_routing
+  set out [open $build/reports/groute_repair.txt w]
+  puts $out [join [corner_slacks before_repair] "\n"]
+  file delete $build/reports/groute_congestion_repair.rpt
   set_max_transition 1.0 [current_design]
-  repair_design
-  repair_timing -setup -setup_margin 0.0 -repair_tns 10 -verbose
+  tee -variable design_repair {repair_design -slew_margin 10 -cap_margin 15 -verbose}
+  foreach line [regexp -all -inline -line {^\[INFO RSZ-00(?:3[4-9]|4\d)\].*$} $design_repair] {
+    puts $out "repair_design $line"
+  }
+  repair_timing -setup -setup_margin 0.05 -repair_tns 10 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
+  puts $out [join [corner_slacks after_repair] "\n"]
   global_route -start_incremental
   source flow/column.tcl
   column_regions
   puts "cells moved out of the calendar column after repair: [clear_column_crossings 16]"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repair.rpt
+  set end_options [list -congestion_report_file $build/reports/groute_congestion_repair.rpt]
+  if {[info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+    lappend end_options -allow_congestion
+  }
+  tee -variable rerouting [list global_route -end_incremental {*}$end_options]
+  # The incremental route writes its congested cells to the report file, one "violation type" each.
+  set repair_overflow 0
+  if {[file exists $build/reports/groute_congestion_repair.rpt]} {
+    set stream [open $build/reports/groute_congestion_repair.rpt]
+    set repair_overflow [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+  }
+  puts $out "congested_cells_after_repair $repair_overflow"
+  puts $out "time_s [expr {[clock seconds] - $repair_start}]"
+  close $out
+  if {$repair_overflow > 0} {
+    set message "the global route overflows by $repair_overflow after the repair"
+    if {![info exists ::env(ROUTE_WITH_OVERFLOW)]} {
+      error $message
+    }
+    puts "WARNING: $message; going on because ROUTE_WITH_OVERFLOW is set"
+  }
 } else {
-  puts "no repair on global route parasitics; the ECO stage repairs on extracted ones"
+  puts "no repair on the global route (GROUTE_REPAIR=0)"
 }
 
 # ANTENNAS

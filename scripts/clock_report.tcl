@@ -74,7 +74,8 @@ if {$spef ne ""} {
 } elseif {$routed} {
   error "$::env(DB) is routed, so its parasitics must be given in SPEF"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::rc_corner $corner
+  source flow/rc.tcl
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
