@@ -16,6 +16,7 @@ if {[info exists ::env(ECO_EXTRACT_TO)]} {
 
 read_db $build/9_route.odb
 read_clocked_constraints
+set rc_factors 1
 source flow/rc.tcl
 set block [ord::get_db_block]
 

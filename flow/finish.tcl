@@ -3,6 +3,7 @@ source flow/kit.tcl
 source flow/corners.tcl
 
 read_db $build/9_2_eco.odb
+set rc_factors 1
 source flow/rc.tcl
 read_clocked_constraints
 global_connect

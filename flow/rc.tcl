@@ -1,12 +1,24 @@
 # WIRE PARASITICS FOR ESTIMATES
 # The platform's layer and wire values are nominal. Sign-off extracts the layout once with the kit's rules
 # and times its slow corner with that capacitance scaled by 1.12 and its fast corner by 0.88 (the C_UNIT of
-# each corner's SPEF). Every estimate here takes the same factors, so that repairs size drivers for the
-# loads that sign-off will time: on nominal wires, R4's flow read -1.059 ns of setup on the same layout on
-# which sign-off read -1.554 (R4 record). The platform's script is sourced through wrappers that repeat each
-# capacitance at every corner with its factor. A session that loads one corner takes that corner's factor
-# from rc_corner, or else the slow one, which flow/kit.tcl loads alone.
-set ::rc_scale {slow 1.12 typ 1.0 fast 0.88}
+# each corner's SPEF). On nominal wires, R4's flow read -1.059 ns of setup on the same layout on which
+# sign-off read -1.554 (R4 record).
+#
+# The stages from the global route on, whose estimates follow routes, set rc_factors to 1 before sourcing
+# this file and take the same factors. Placement and the tree stage keep nominal values: their Steiner
+# estimates miss the route's detours by far more than 12% (R4's worst net: 56 fF estimated after the tree,
+# 110 fF routed), and with the factors their setup repair stopped converging (trial T1 from R4's global
+# placement: placement 22 minutes against 6, and the tree stage's repair 1,040 iterations at -1.284 ns on
+# port 0 without gain, where R4's ended after 174).
+#
+# The platform's script is sourced through wrappers that repeat each capacitance at every corner with its
+# factor. A session that loads one corner takes that corner's factor from rc_corner, or else the slow one,
+# which flow/kit.tcl loads alone.
+if {[info exists ::rc_factors] && $::rc_factors} {
+  set ::rc_scale {slow 1.12 typ 1.0 fast 0.88}
+} else {
+  set ::rc_scale {slow 1.0 typ 1.0 fast 1.0}
+}
 
 proc scaled_rc {command args} {
   set names {}

@@ -4,6 +4,7 @@ source flow/corners.tcl
 
 read_db $build/9_1_groute.odb
 read_clocked_constraints
+set rc_factors 1
 source flow/rc.tcl
 set block [ord::get_db_block]
 

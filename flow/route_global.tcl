@@ -4,6 +4,7 @@ source flow/corners.tcl
 
 read_db $build/8_cts.odb
 read_clocked_constraints
+set rc_factors 1
 source flow/rc.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -191,7 +192,7 @@ if {$overflow > 0 || $dropped > 0} {
 # Placement estimates miss the detours of the global route: on R4 the worst path's last gate, an o21ai_1,
 # was estimated at 56 fF after the tree and routed at 110 fF (1.66 ns of slew at sign-off), and setup fell
 # from -0.11 ns after the tree to -1.55 ns at sign-off. So the design rules and timing are repaired once more
-# on the global route's parasitics, with the capacitance factors of flow/rc.tcl. Transitions are held to
+# on the global route's parasitics, with the sign-off's capacitance factors (flow/rc.tcl). Transitions are held to
 # the same 1.0 ns as in placement, and limits get 10% (slew) and 15% (capacitance) to spare for the
 # detailed route. Setup is repaired with 50 ps to spare, since extraction read the worst path 0.3 ns worse
 # than the global route did (R4); hold with the 50 ps of the tree stage. On R2's route, with a tree 2.7 ns
@@ -209,7 +210,9 @@ if {$groute_repair} {
   foreach line [regexp -all -inline -line {^\[INFO RSZ-00(?:3[4-9]|4\d)\].*$} $design_repair] {
     puts $out "repair_design $line"
   }
-  repair_timing -setup -setup_margin 0.05 -repair_tns 10 -verbose
+  # The setup repair is held to 300 iterations: the tree stage's, on the same port paths, ended after 174
+  # in R4, and with the sign-off's factors its repair went on past 1,000 without gain (trial T1).
+  repair_timing -setup -setup_margin 0.05 -repair_tns 10 -max_iterations 300 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   puts $out [join [corner_slacks after_repair] "\n"]
   global_route -start_incremental
