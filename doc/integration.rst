@@ -18,6 +18,13 @@ database is its routed block without an ECO, and its sign-off run, its own
 checks and its hand-off views are all on that database. R3 (commit 108335c,
 resumed at d08d49c) is named only where a figure is compared with it.
 
+A later run, R7 (commit 9983fc1, resumed once from its tree database, which is
+R4's byte for byte), repaired on the global route and timed the slow and fast
+corners with the sign-off's capacitance factors (1.12 and 0.88). Its views have
+the same pins, taps and layers, and its hand-off check passes the same way.
+Where R7 measured a figure that the chip depends on, it is given next to R4's
+in `R7's figures`_ below; the other sections keep R4's figures.
+
 
 Views
 =====
@@ -589,3 +596,101 @@ Closed since R3: the port skew (0.397 ns at slow, from 1.189 ns), the current
 density (worst 71.9% of the budget, from R3's 104.5%) and hold from the scan
 inputs at the ports (+0.04 ns, from -0.16 ns). No figure in these notes is
 still R3's.
+
+
+R7's figures
+============
+
+R7's views pass the hand-off check as R4's do: the netlist, the slow parasitics
+and the ``func`` constraints load without a warning, and in a top the abstract,
+the model and the netlist give the same 1,134 signal pins, which the router
+reaches from outside the outline at 3,522 access points (``make handoff-check``
+on R7's views). The pin order is unchanged.
+
+The clock at the port registers, from the block's clock pin without derates
+(``make port-clock`` on R7's final database and hand-off parasitics, whose
+capacitance carries the corner factors). The mean of all ``clk`` registers is
+3.412 ns at slow and 1.467 ns at fast, and of ``pclk`` 0.878 and 0.372 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - port registers
+     - clock
+     - slow, min / mean / max (ns), R7
+     - fast, min / mean / max (ns), R7
+   * - event inputs, with the ports' clock gates
+     - ``clk``
+     - 2.609 / 3.354 / 3.537
+     - 1.119 / 1.441 / 1.524
+   * - ``ev_ready``
+     - ``clk``
+     - 3.393 / 3.425 / 3.537
+     - 1.453 / 1.473 / 1.524
+   * - trigger outputs
+     - ``clk``
+     - 3.389 / 3.619 / 3.842
+     - 1.450 / 1.617 / 1.774
+   * - ``vec_in``
+     - ``clk``
+     - 3.419 / 3.428 / 3.452
+     - 1.472 / 1.491 / 1.501
+   * - ``vec_out``
+     - ``clk``
+     - 3.400 / 3.409 / 3.423
+     - 1.455 / 1.462 / 1.476
+   * - APB inputs
+     - ``pclk``
+     - 0.357 / 0.876 / 0.907
+     - 0.147 / 0.369 / 0.382
+   * - APB outputs
+     - ``pclk``
+     - 0.861 / 0.865 / 0.873
+     - 0.363 / 0.367 / 0.376
+
+Power at the peak workload is 182.6 mW (R7 sign-off), 152.2 mA a rail. The
+current through each tap at peak and at 1.25 times peak (``make em-check`` on
+R7's database; the sign-off's ``ir`` group passes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - rail
+     - edge
+     - x (um)
+     - at peak (mA), R7
+     - at 1.25 times peak (mA), R7
+   * - VDD
+     - north
+     - 426.590 / 1299.770 / 2172.950
+     - 27.04 / 29.42 / 36.96
+     - 33.79 / 36.77 / 46.21
+   * - VDD
+     - south
+     - 644.885 / 1954.655
+     - 25.23 / 33.51
+     - 31.54 / 41.89
+   * - VSS
+     - north
+     - 446.590 / 1319.770 / 2192.950
+     - 29.03 / 31.53 / 38.49
+     - 36.29 / 39.41 / 48.12
+   * - VSS
+     - south
+     - 664.885 / 1974.655
+     - 22.83 / 30.29
+     - 28.53 / 37.87
+
+The worst current density is 72.1% of the allowed density (60% of the LEF DC
+limit at 1.25 times peak), on a Metal4 VDD segment at (1956.9, 38.5 um) beside
+the south tap at x 1954.7; Metal5 reaches 45.0% and TopMetal1 53.5%. The
+block's static drop at peak is 9.89 mV on VDD (0.82%) at (1800.0, 861.8 um) and
+9.58 mV on VSS (0.80%); at 1.25 times peak the block drops 12.36 mV on VDD,
+which leaves 11.64 mV (0.97%) of the 2% to the chip grid up to the taps
+(``make ir-report``, R7).
+
+R7's sign-off ends SIGNOFF OPEN, and the block is not signed off: setup -1.427 ns at slow, hold -0.069 ns
+at fast, 9 slew and 9 capacitance misses on SRAM pins, each on its pending row;
+DRC, LVS, antenna, routing, IR and clocks pass.

@@ -19,7 +19,11 @@ BIST on a netlist. ``tests/cases/`` holds the directed cases and
 Figures name their run. R3 is ``make signoff`` from a clean checkout of commit
 108335c, resumed at d08d49c, on the frozen RTL with the adder unit (commit
 e829860). CI passed on a clean checkout of commit 44bd9d6, and its function
-checks gave the same figures as R3's.
+checks gave the same figures as R3's. The own checks' table gives R7's figures: ``make signoff`` from a clean
+checkout of commit 9983fc1, resumed once from its tree database (runs/, R7),
+with ``em-check`` and ``ir-report`` read from the release bars' sign-off of
+the same database. CI passed on a clean checkout of 9983fc1 (46 passed, 0
+failed).
 
 
 Reference model
@@ -634,7 +638,7 @@ each was seen to fail on.
 
    * - target
      - checks
-     - R3
+     - R7
      - seen to fail on
    * - ``scan-sim``
      - Traces every chain of the final netlist from ``scan_in_N`` to
@@ -654,7 +658,8 @@ each was seen to fail on.
    * - ``em-check``
      - Current density of every grid segment and via array at 1.25 times peak
        against 60% of the LEF DC limit, from the sign-off's current files.
-     - fails: 104.5% on a Metal5 VDD strap segment beside the south 3W/4 tap
+     - pass: worst 72.1% on a Metal4 VDD segment beside the south tap at x
+       1954.7 (R3 failed at 104.5% on a Metal5 strap there)
      - A copy of a run's folder with one current raised (111.1%, exit 1), a
        coordinate replaced by a letter and a folder without current files
        (exit 2, *Dornie-TMX power grid*), and R3's first sign-off folder, which
@@ -662,14 +667,13 @@ each was seen to fail on.
    * - ``ir-report``
      - Names the node of largest static drop on each rail, from the sign-off's
        voltage files. The sign-off's ir group judges the drop.
-     - VDD 9.58 mV (0.80%), VSS 9.25 mV (0.77%)
+     - VDD 9.89 mV (0.82%), VSS 9.58 mV (0.80%)
      - A folder without voltage files, among them R3's first sign-off folder.
    * - ``check-trunk``
      - Every clock trunk net, from the root through the second buffer level, is
        at least twice the minimum width, except pin access within 2 um of a
        pin.
-     - 9 of 9 nets with the check as revised at 44bd9d6. The run's own version
-       failed 4 of 9 on pin access stubs.
+     - 9 of 9 nets
      - R2's and R3's databases with the ``clk`` trunk redrawn at default width
        by ``tests/trunk/narrow_trunk.tcl``. Earlier versions also failed R1's
        and R2's routes.
@@ -677,8 +681,8 @@ each was seen to fail on.
      - Skew and insertion delay of each clock and the utilization, on the
        hand-off database with its extracted parasitics. It has no limit of its
        own. The sign-off's clocks group judges skew.
-     - ``clk`` skew 2.726 ns at slow and 1.158 ns at fast, ``pclk`` 0.044 ns,
-       64.9% utilization with macros
+     - ``clk`` 2.85 to 4.03 ns at slow and 1.22 to 1.78 ns at fast, ``pclk``
+       0.047 ns of skew, 65.5% utilization with macros
      - None recorded. It stops on missing parasitics, a clock pin without a
        propagated clock and a clock with no tree.
    * - ``pin-order-check``
@@ -707,8 +711,6 @@ Not run
   when started by hand (last on commit 6f0b3aa, section Throughput).
 - No sign-off and none of our own checks is recorded on the ECO stage's
   database.
-- The sign-off's gate-level group has not run the ``routing`` case of commit
-  f8ad38f. R3's gate-level figures are from the earlier case.
 - ``make bist-sim`` runs on a netlist only. On the RTL, BIST is run by the
   bench's ``+test=mbist``, which cannot plant a fault.
 - The coverage exclusions at ``STAGE_DEPTH`` 2 and 3 are reached only by ``make

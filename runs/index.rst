@@ -185,6 +185,24 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets
      - port skew 0.397 ns, clock skew 0.696 ns (sign-off)
+   * - T1
+     - 43a6363 (trial stages on R4's floorplan, then 9983fc1's global route on R4's tree)
+     - tree (stopped), and the global route with its repair (stopped in the hold repair)
+     - -1.073 (placed), -1.284 (tree, repair not converging), -1.070 and -0.784 (global route before and after repair)
+     - -252.1 and -137.4 (global route before and after repair)
+     - -0.384 slow, -0.394 fast (global route before repair)
+     - 0
+     - not routed
+     - placement 1,336 s against R4's 347 s; the capacitance factors kept from the global route on
+   * - R7
+     - 9983fc1, resumed once from its tree database (R4's, byte for byte) after a process kill
+     - ``make signoff``
+     - -1.427 (sign-off, slow)
+     - -81.6 (sign-off, slow)
+     - -0.012 slow, -0.069 fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - port skew 0.430 ns, clock skew 0.814 ns (sign-off); 9 slew and 9 capacitance misses
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -214,7 +232,9 @@ Records:
   without overflow, as trial stages.
 - *R4: the first full run with the balanced clock tree*, its clean route, the
   ECO stage's three attempts and the sign-off target without it.
+- *R7: sign-off's capacitance factors and repair on the global route*, why the
+  flow read setup 0.5 ns better than the sign-off, trial T1, and the run.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
-- The layout picture of the README shows the final database of R3, drawn by
+- The layout picture of the README shows the final database of R7, drawn by
   the layout picture scripts (``make picture``).

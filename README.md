@@ -9,19 +9,19 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-The design is **not signed off**. The release run, R4, is `make signoff` from
-a clean checkout of commit 09f84fd. It stopped twice in its ECO stage, and the
-sign-off target now leaves that stage out; R4 was resumed from its routed
-database at commit 7f589de (runs/, R4). Its sign-off ends SIGNOFF FAIL: 26
-groups pass, slack and electrical are open on their pending rows, and clocks
-and record fail only on the pending list and runs/signoff.csv left from R3
-(the clock checks themselves pass). Setup misses by 1.554 ns at slow, hold by
-0.103 and 0.188 ns, and 112 pins break their slew limit. Every own check
-passes, current density among them. Figures below name the run that made them.
+The design is **not signed off**. The latest full run, R7, is `make signoff`
+from a clean checkout of commit 9983fc1 with an empty build folder. A process
+kill meant for a trial also stopped it at the start of its global-route stage,
+and it was started again in the same checkout and build folder from its tree
+database, byte for byte R4's (runs/, R7); it is therefore a resumed run, and
+no release run has been made. Its sign-off ends SIGNOFF OPEN: 27 groups pass,
+and slack and electrical fail on their pending rows. Setup misses by 1.427 ns at
+slow, hold by 0.012 ns at slow and 0.069 ns at fast, and 9 SRAM pins break a
+slew limit and 9 a capacitance limit. Every own check passes. Figures below name the run that made them.
 
-![dornie_tmx final layout of run R4](runs/layout_final.png)
+![dornie_tmx final layout of run R7](runs/layout_final.png)
 
-The picture shows the final database of R4 (grey: cells; blue outlines: the
+The picture shows the final database of R7 (grey: cells; blue outlines: the
 eight calendars in four facing pairs in the east column and the two history
 banks on the south edge; pink and blue stripes: TopMetal1 straps; red marks:
 the ten TopMetal2 supply taps). It is drawn by the layout picture scripts
@@ -35,86 +35,85 @@ the ten TopMetal2 supply taps). It is drawn by the layout picture scripts
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, f8ad38f |
 | coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | `signoff --only coverage`, f8ad38f |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, f8ad38f |
-| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes (R3) | synthesis, R4 |
-| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R3 sign-off (the floorplan is unchanged since) |
+| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | synthesis, R4 and R7 |
+| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R7 sign-off |
 | utilization at floorplan | 52% | 51.8% | P11 |
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
-| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R4 |
-| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.52 to 3.88 ns at slow (0.36 ns), 1.74 to 2.16 ns at fast (0.42 ns); port registers within 0.155 and 0.200 ns | R4, `cts_branches.txt` |
-| global route overflow | none | 0 (R3: 99) | R4 |
-| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds, 38 min | R4 |
-| routed timing before the ECO, flow's extraction | | setup -1.059 ns at slow, hold -0.090 ns slow and -0.211 ns fast (R3: -1.045, -0.580, -0.564) | R4 |
-| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 112 slew, 73 capacitance and 2 fanout misses at slow (R3: 169, 86, 2) | R4, same run |
-| ECO stage | | left out of `make signoff`: its incremental route sent changed nets round its congestion (setup -13.2 ns after it) | R4 resumed at 9a49d64 |
-| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.554 ns at slow (`func`, `mbist`, 479 endpoints); hold -0.103 ns at slow, -0.188 ns at fast (R3: -1.507, -0.695, -0.517) | R4, `signoff --only slack,clocks,electrical` at 7f589de |
-| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | port skew 0.397 ns at slow, 0.330 typical, 0.284 fast; clock skew 0.696 ns, insertion 3.41 ns at slow; clock slew 146 ps (R3: 1.189 ns, 2.73 ns, 151.3 ps) | R4, same run |
-| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.72 mV (0.81%) at (1807.9, 718.2 um), VSS 9.42 mV (0.79%) at (1812.0, 865.6 um); sign-off `ir` passes | R4, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 71.9% of the allowed density, bank 1's Metal4 VDD stripe under the south 3W/4 tap; the widened Metal5 strap there 44.9% (R3: 104.5%) | R4, `make em-check` |
-| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains; reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R4, `make scan-sim reset-sim bist-sim` |
-| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R4, `make check-trunk` |
-| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.86 to 3.91 ns at slow (mean 3.41), 1.23 to 1.76 ns at fast; port registers at most 0.398 ns from the mean | R4, `make clock-report` |
-| utilization, routed | measured | 64.7% of the core with macros, 55.3% less the macros | R4, `make clock-report` |
-| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R4, `make pin-order-check check-floorplan` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; slack and electrical open; clocks and record fail on the pending list and runs/signoff.csv left from R3 | R4, `make signoff` |
+| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R4; R7's tree database is byte for byte R4's |
+| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R7, `cts_branches_balanced.txt` |
+| global route overflow | none | 0, and no congested cell after the repair's incremental route | R7 |
+| repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`); 27 minutes | R7, `groute_repair.txt`, `groute_timing.txt` |
+| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds, 50 min | R7 |
+| routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R7, `final_timing.txt` |
+| ECO stage | | left out of `make signoff` (`ECO_STAGE=0`): in R4 its incremental route sent changed nets round its congestion (setup -13.2 ns after it) | R4 |
+| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) (R4: -1.554, -0.103, -0.150, -0.188) | R7, `make signoff` |
+| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow (R4: 112, 73, 2); worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R7, same run |
+| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps (R4: 0.397 ns, 0.696 ns, 3.41 ns, 146 ps) | R7, same run |
+| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R7, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 72.1% of the allowed density, a Metal4 VDD segment at (1956.9, 38.5 um) beside the south tap at x 1954.7; Metal5 45.0%, TopMetal1 53.5% | R7, `make em-check` |
+| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains (longest 797 flops); reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R7, `make scan-sim reset-sim bist-sim` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R7, `make check-trunk` |
+| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.85 to 4.03 ns at slow (mean 3.41), 1.22 to 1.78 ns at fast; port registers at most 0.431 ns from the mean at slow, 0.306 at fast | R7, `make clock-report` |
+| utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R7, `make clock-report` |
+| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R7, `make pin-order-check check-floorplan` |
+| hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R7, `make handoff-check` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R7, `make signoff` |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 27 groups pass, DRC, LVS, antenna, routing and IR among them; slack and electrical fail, as open items do under the release bars; record fails against the start commit's runs/signoff.csv (R3's figures) | R7's database, `make release-check` |
 
 ## Release 1.0
 
-Release 1.0 is not made. Its run, R4, is `make signoff` from a clean checkout
-of commit 09f84fd with an empty build folder. Every stage through the detailed
-route ran once, unresumed, at 12 threads, and repeated the trial figures of P13
-exactly. The ECO stage then stopped twice, and a third attempt finished but
-made timing worse (runs/, R4):
+Release 1.0 is not made: no clean, unresumed `make signoff` has given SIGNOFF
+PASS, and the release bars fail on the open items.
 
-- The resizer's antenna repair marked its guides congested after the ECO's
-  congested incremental route, and the detailed route refused them (DRT-0352).
-  The antenna rounds now place diodes by odb and route them through the
-  incremental route (1188c7f).
-- The router took the wire off a pin of two clock trunk nets without counting
-  an open, so extraction left them without parasitics. Every trunk net is now
-  routed whole before each detailed route of the ECO, and the stage stops on a
-  loaded net without parasitics (9a49d64).
-- The ECO's incremental route sent the nets that it changed round its
-  congestion (0.48 pF where the routed block had 0.07 pF), and its extraction
-  read setup -13.2 ns. `make signoff` now leaves the ECO stage out
-  (`ECO_STAGE=0`, 7f589de), and R4 was resumed from its routed database at
-  that commit. Its sign-off runs on the routed block as routed.
+The latest full run is R7 (runs/, R7): `make signoff` from a clean checkout
+of commit 9983fc1 with an empty build folder, at 12 threads. It carries two
+changes against R4, both from R4's reports:
 
-Clean runs of ea4c932 (R5) and 1188c7f (R6) were started and stopped, since
-each would have reached the same routed database and the same stop in the ECO.
-No clean, unresumed run of the current commit has been made, and
-`signoff run --release` has not been run.
+- The sign-off times the slow corner with the extracted capacitance scaled by
+  1.12 and the fast corner by 0.88 (the C_UNIT line of its SPEF per corner),
+  and the flow had timed both at nominal: on R4's layout the flow read setup
+  -1.059 ns where the sign-off read -1.554 ns, with the same SPEF otherwise.
+  The stages from the global route on now estimate and read extraction with
+  the same factors (`flow/rc.tcl`), so the flow's routed figures are the
+  sign-off's (R7: -1.427 ns in the flow's extraction).
+- The global-route stage repairs design rules, setup and hold on global-route
+  parasitics, since placement estimates miss the route's detours (R4's worst
+  net, 56 fF estimated and 110 fF routed).
 
-Closed since R3, on R4's database:
+A process kill meant for trial T1's global-route stage also stopped R7's, and
+R7 was started again at the same commit in the same checkout and build folder
+from its tree database. Its stages through the tree ran once, and their
+databases are byte for byte R4's. R7's sign-off ran with `--record`, and
+`make release-check` ran the release bars on its database beside it.
 
-- Global route without overflow (0, from 99), in 2 minutes.
-- Clocks: the tree's gates at their branch heads, every tree net balanced by
-  delay padding, the SRAM clocks 0.5 ns ahead, and the tree stage stopping on
-  port registers beyond 0.5 ns. The sign-off's clock checks pass (port skew
-  0.397 ns at slow, clock slew 146 ps at typical).
-- Current density: the Metal5 SRAM straps widened under the taps; worst 71.9%
-  of the allowed density at 1.25 times peak (R3: 104.5%).
-- The calendar input pins' drivers at their pins (R3's 1.919 ns `A_DIN[35]`).
+Closed since R4, on R7's database:
 
-Improved but open: hold at sign-off from -0.695 to -0.103 ns at slow and from
--0.517 to -0.188 ns at fast, with hold buffers after the tree down from 4,365
-to 3,292.
-- The thread count pinned, the hand-off checks (`make handoff-check`,
-  `make port-clock`), and the per-layer IR and EM reports.
+- The flow's routed timing is the sign-off's: the final stage's extraction,
+  read at the sign-off's capacitance factors, gives setup -1.427 ns, as the
+  sign-off does (R4: the flow -1.059, the sign-off -1.554).
+- Fanout: no pin over its limit (R4: 2).
+- The sign-off's figures are recorded by the run (`--record`), and the release
+  bars have run on the run's database (`make release-check`).
 
-Open, each with its row in signoff/pending:
+Improved but open, each with its row in signoff/pending:
 
-- Slack (`dornie_tmx:slack:*`): setup -1.554 ns at slow, on weak gates that
-  drive long wires across the channels' mouths; hold -0.103 and -0.188 ns on
-  scan hops into output 4's read registers. The ECO stage that would repair
-  them is out of the run.
-- Electrical (`dornie_tmx:electrical:*`): 112 slew, 73 capacitance and 2 fanout
-  misses at slow, for the same reason.
+- Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow (R4 -1.554), on
+  `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` drives
+  0.29 pF after the legalization that follows the global-route repair; 344
+  endpoints. Hold -0.012 ns at slow and -0.069 ns at fast (R4 -0.103 and
+  -0.188), 17 endpoints at fast. Three attempts have missed setup: the
+  balanced tree (R4), the ECO on extracted parasitics (R4, its incremental
+  route detoured the changed nets) and the repair on the global route at the
+  sign-off's factors (R7, the best figure). A second repair round after the
+  legalization took the global-route estimate to -0.724 ns in trial T2, whose
+  incremental route then ended congested (GRT-0232).
+- Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
+  slow, all on SRAM pins (R4: 112 and 73); no repair runs after the detailed
+  route, since the ECO stage is out of `make signoff`.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
-  its skew 0.70 ns in the sign-off's measure against 0.3.
-- runs/signoff.csv holds R3's figures, so the record check fails; no
-  `signoff run --record` and no `signoff run --release` has been run on R4.
-  R4's own sign-off read the pending list of its start commit, whose clocks row
-  no longer has anything under it (removed since).
+  its skew 0.81 ns in the sign-off's measure against 0.3; a trunk placed from
+  the floorplan has not been built.
+- R7 is resumed, so no clean, unresumed run exists at this commit.
 
 ## Size
 
@@ -154,7 +153,8 @@ that a rebuild gives the same database.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off, and the project's own checks (the ECO stage runs only with `ECO_STAGE=1`) |
+| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks (the ECO stage runs only with `ECO_STAGE=1`) |
+| `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing and can run beside that sign-off |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
 | `make bench-depths` | the workload at `STAGE_DEPTH` 1, 2 and 3 |
