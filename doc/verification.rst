@@ -21,8 +21,7 @@ Figures name their run. R3 is ``make signoff`` from a clean checkout of commit
 e829860). CI passed on a clean checkout of commit 44bd9d6, and its function
 checks gave the same figures as R3's. The own checks' table gives R7's figures: ``make signoff`` from a clean
 checkout of commit 9983fc1, resumed once from its tree database (runs/, R7),
-with ``em-check`` and ``ir-report`` read from the release bars' sign-off of
-the same database. CI passed on a clean checkout of 9983fc1 (46 passed, 0
+whose ``make signoff`` ran them all after its sign-off. CI passed on a clean checkout of 9983fc1 (46 passed, 0
 failed).
 
 

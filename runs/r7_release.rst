@@ -170,10 +170,10 @@ must find its room first; it is not in the flow.
 Own checks
 ----------
 
-On R7's final database and views (``make scan-sim reset-sim bist-sim
-check-trunk clock-report port-clock pin-order-check check-floorplan
-handoff-check`` started by hand beside the sign-off, and ``make em-check
-ir-report`` on the release bars' sign-off folder of the same database):
+On R7's final database and views. ``make signoff`` ran every own check after
+its sign-off and all passed; the same checks had been started by hand beside
+the sign-off (``em-check`` and ``ir-report`` on the release bars' folder of the
+same database) and gave the same figures:
 
 - scan shift: 18 of 18 chains, 13,603 scan flops, longest 797;
 - four-state reset: pass on the RTL and on the final netlist;
