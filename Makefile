@@ -178,12 +178,13 @@ $(B)/9_route.odb: $(B)/route.key
 	$(call run,$(OPENROAD) flow/route.tcl,9_route)
 
 # ECO ON THE ROUTED BLOCK
-# The last setup and hold misses are repaired on extracted parasitics, and only the changed nets are
-# routed again. The stage runs only with ECO_STAGE=1, and otherwise the routed database passes on
-# unchanged: in R4 the ECO's incremental route sent the changed nets round its congestion, the BIST
-# compare nets of calendar 5 over 2.4 mm (0.48 pF), and its extraction read setup -13.2 ns against
-# -1.06 ns before it.
-ECO_STAGE ?= 0
+# The last slew, capacitance, setup and hold misses are repaired on extracted parasitics, and only the
+# changed nets are routed again. In R4 the ECO's incremental route sent the changed nets round its
+# congestion (the BIST compare nets of calendar 5 over 2.4 mm, 0.48 pF), and its extraction read setup
+# -13.2 ns against -1.06 ns before it, so the stage was left out. Since R7 the global route ends without
+# congestion after its own repair, and nothing else repairs the SRAM pins' slew and capacitance on the
+# routed wires, so the stage runs by default. ECO_STAGE=0 passes the routed database on unchanged.
+ECO_STAGE ?= 1
 .PHONY: eco
 eco: $(B)/9_2_eco.odb
 
@@ -427,8 +428,7 @@ SIGNOFF_FLAGS ?= --record
 
 # The pass must reach a verdict however dirty, so the route stages go on past overflow and router
 # violations, which then stand in their reports and in the sign-off's routing checks. The routes' own
-# reports say whether that setting came into play. The ECO stage is left out (ECO_STAGE=0) until its
-# incremental route keeps the changed nets on course (see ECO ON THE ROUTED BLOCK).
+# reports say whether that setting came into play.
 signoff: export ROUTE_WITH_OVERFLOW = 1
 OWN_CHECKS := scan-sim reset-sim bist-sim em-check ir-report check-trunk clock-report port-clock pin-order-check check-floorplan handoff-check
 .PHONY: signoff

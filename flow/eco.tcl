@@ -296,7 +296,9 @@ proc antenna_pins {report} {
   return [lsort -unique $pins]
 }
 
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+# Up to five rounds: R4's ECO left 3 antenna nets after three, which the sign-off's antenna check fails. A
+# round runs only while check_antennas names a violation.
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 5}]
 set round 0
 set diode_index 0
 while {$round < $rounds && [check_antennas -report_file $build/reports/eco_antennas_$round.txt] > 0} {
