@@ -179,12 +179,12 @@ $(B)/9_route.odb: $(B)/route.key
 
 # ECO ON THE ROUTED BLOCK
 # The last slew, capacitance, setup and hold misses are repaired on extracted parasitics, and only the
-# changed nets are routed again. In R4 the ECO's incremental route sent the changed nets round its
-# congestion (the BIST compare nets of calendar 5 over 2.4 mm, 0.48 pF), and its extraction read setup
-# -13.2 ns against -1.06 ns before it, so the stage was left out. Since R7 the global route ends without
-# congestion after its own repair, and nothing else repairs the SRAM pins' slew and capacitance on the
-# routed wires, so the stage runs by default. ECO_STAGE=0 passes the routed database on unchanged.
-ECO_STAGE ?= 1
+# changed nets are routed again. The stage runs only with ECO_STAGE=1, and otherwise the routed database
+# passes on unchanged. Its incremental route detours the changed nets: in R4 its extraction read setup
+# -13.2 ns against -1.06 ns before it (the BIST compare nets of calendar 5 over 2.4 mm, 0.48 pF), and in
+# trial T3 on R7's routed database, where the global route had ended with no congested cell, -13.7 ns
+# against -1.43 before it and -0.44 on its own estimates after the repair.
+ECO_STAGE ?= 0
 .PHONY: eco
 eco: $(B)/9_2_eco.odb
 
