@@ -11,19 +11,11 @@ south. The chip grid feeds the block through ten TopMetal2 taps on the north and
 south edges.
 
 The block is not signed off. Every measured figure in these notes comes from
-run R4 and is marked with it. R4 is ``make signoff`` from a clean checkout of
-commit 09f84fd, resumed from its routed database at 1188c7f, 9a49d64 and
-7f589de. The last resume (7f589de) leaves the ECO stage out, so R4's final
-database is its routed block without an ECO, and its sign-off run, its own
-checks and its hand-off views are all on that database. R3 (commit 108335c,
-resumed at d08d49c) is named only where a figure is compared with it.
-
-A later run, R7 (commit 9983fc1, resumed once from its tree database, which is
-R4's byte for byte), repaired on the global route and timed the slow and fast
-corners with the sign-off's capacitance factors (1.12 and 0.88). Its views have
-the same pins, taps and layers, and its hand-off check passes the same way.
-Where R7 measured a figure that the chip depends on, it is given next to R4's
-in `R7's figures`_ below; the other sections keep R4's figures.
+run R9 and is marked with it. R9 is ``make signoff`` from a clean checkout of
+commit 65c660c with an empty build folder, at 12 threads and not resumed. Its
+sign-off, its own checks and its hand-off views are all on its final database.
+The sign-off was stopped by an out-of-memory kill and run again by hand with
+the same command on that database.
 
 
 Views
@@ -61,37 +53,37 @@ functional constraints, and reads a top that holds the block as a macro from its
 abstract and slow model alone. In that top the abstract, the model and the
 netlist give the same 1,134 signal pins, and the router's pin access reaches all
 1,136 pins from outside the outline, with 3,522 access points (``make
-handoff-check``, R4 views at 7f589de). The model's worst port slacks differ
-from the block's own analysis at the slow corner by up to 0.39 ns (R4).
+handoff-check``, R9).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - worst port path, slow
-     - block, R4
-     - model in a top, R4
+     - block, R9
+     - model in a top, R9
      - endpoint
    * - setup from the inputs
-     - -0.29 ns
-     - -0.12 ns
+     - -0.30 ns
+     - -0.13 ns
      - ``ev_valid[0]``, port 0's input clock gate
    * - hold from the inputs
-     - +0.04 ns
-     - +0.28 ns
-     - ``scan_in_17``
+     - -0.01 ns
+     - +0.23 ns
+     - ``scan_in_17``, the first flop of chain 17
    * - setup to the outputs
-     - +1.57 ns
-     - +1.27 ns
+     - +1.61 ns
+     - +1.31 ns
      - ``ev_ready[2]``
    * - hold to the outputs
-     - +0.38 ns
-     - -0.01 ns
+     - +0.39 ns
+     - +0.01 ns
      - ``vec_out[105]``
 
-The model is optimistic by 0.17 ns for setup and 0.24 ns for hold at the
-inputs, and pessimistic at the outputs, where it shows ``vec_out[105]`` 0.01 ns
-short of hold that the block itself meets by 0.38 ns.
+The model is optimistic at the inputs, by 0.17 ns for setup and 0.24 ns for
+hold, and pessimistic at the outputs, by 0.30 ns for setup and 0.38 ns for
+hold. Note that the model meets hold at ``scan_in_17``, which the block itself
+misses, so a chip analysis with the model will not show that miss.
 
 
 Pins
@@ -233,11 +225,11 @@ Every minimum delay is 0 ns. The asynchronous inputs have no hold check.
 
 The chip balances its own registers at the block's ports against the clock
 arrival at the block's port registers, at both corners. The table gives that
-arrival from the block's clock pin, without derates (R4, ``make port-clock`` at
-7f589de on R4's final database and its hand-off parasitics). The mean of all
-registers of ``clk`` is 3.413 ns at the slow corner and 1.472 ns at the fast
-one, and of ``pclk`` 0.883 ns and 0.376 ns. The timing models hold these
-arrivals in their arcs.
+arrival from the block's clock pin, without derates (``make port-clock`` on
+R9's final database and its hand-off parasitics). The mean of all registers of
+``clk`` is 3.412 ns at the slow corner and 1.467 ns at the fast one, and of
+``pclk`` 0.878 ns and 0.372 ns. The timing models hold these arrivals in their
+arcs.
 
 .. list-table::
    :header-rows: 1
@@ -245,52 +237,64 @@ arrivals in their arcs.
 
    * - port registers
      - clock
-     - slow, min / mean / max (ns), R4
-     - fast, min / mean / max (ns), R4
+     - slow, min / mean / max (ns), R9
+     - fast, min / mean / max (ns), R9
    * - event inputs, with the ports' clock gates
      - ``clk``
-     - 2.598 / 3.350 / 3.540
-     - 1.120 / 1.445 / 1.529
+     - 2.609 / 3.354 / 3.537
+     - 1.119 / 1.441 / 1.524
    * - ``ev_ready``
      - ``clk``
-     - 3.389 / 3.422 / 3.540
-     - 1.452 / 1.473 / 1.527
+     - 3.393 / 3.425 / 3.537
+     - 1.453 / 1.473 / 1.524
    * - trigger outputs
      - ``clk``
-     - 3.412 / 3.575 / 3.810
-     - 1.459 / 1.588 / 1.757
+     - 3.389 / 3.619 / 3.842
+     - 1.450 / 1.617 / 1.774
    * - ``vec_in``
      - ``clk``
-     - 3.427 / 3.435 / 3.459
-     - 1.478 / 1.497 / 1.507
+     - 3.419 / 3.428 / 3.452
+     - 1.472 / 1.491 / 1.501
    * - ``vec_out``
      - ``clk``
-     - 3.385 / 3.393 / 3.405
-     - 1.451 / 1.457 / 1.471
+     - 3.400 / 3.409 / 3.423
+     - 1.455 / 1.462 / 1.476
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
-     - 3.397 / 3.402 / 3.408
-     - 1.460 / 1.470 / 1.479
+     - 3.399 / 3.412 / 3.424
+     - 1.466 / 1.470 / 1.474
+   * - scan inputs of the ``clk`` chains
+     - ``clk``
+     - 3.282 / 3.396 / 3.675
+     - 1.407 / 1.458 / 1.523
+   * - scan outputs of the ``clk`` chains
+     - ``clk``
+     - 3.274 / 3.402 / 3.666
+     - 1.402 / 1.466 / 1.612
    * - APB inputs, with the bridge's clock gate
      - ``pclk``
-     - 0.354 / 0.879 / 0.910
-     - 0.147 / 0.371 / 0.384
+     - 0.357 / 0.876 / 0.907
+     - 0.147 / 0.369 / 0.382
    * - APB outputs
      - ``pclk``
-     - 0.866 / 0.872 / 0.882
-     - 0.367 / 0.373 / 0.384
+     - 0.861 / 0.865 / 0.873
+     - 0.363 / 0.367 / 0.376
+   * - ``scan_in_5``, ``scan_out_5``
+     - ``pclk``
+     - 0.888, 0.871
+     - 0.373, 0.374
 
-The trigger output registers arrive up to 0.398 ns after the mean at the slow
-corner and 0.284 ns at the fast one. The sign-off measures R4's port skew as
-0.397 ns at slow, 0.330 ns at typical and 0.284 ns at fast, inside its 0.5 ns.
-The earliest event input endpoints are the ports' input clock gates, 0.815 ns
+The trigger output registers arrive up to 0.430 ns after the mean at the slow
+corner and 0.306 ns at the fast one. The sign-off measures R9's port skew as
+0.430 ns at slow, 0.357 ns at typical and 0.306 ns at fast, inside its 0.5 ns.
+The earliest event input endpoints are the ports' input clock gates, 0.802 ns
 before the mean at slow, whose enable is checked at the gate's own clock pin.
 
-At the slow corner R4's worst port paths, in the block's own analysis, are
--0.29 ns setup from the event inputs (port 0's input clock gate), +0.04 ns hold
-from the scan inputs in ``func``, +1.57 ns setup to ``ev_ready`` and +0.38 ns
-hold to ``vec_out`` (``make handoff-check``, R4 views at 7f589de). The table
-under Views gives the timing model's figures for the same paths.
+R9's worst port paths at the slow corner, in the block's own analysis and in the
+timing model, are given in the table under Views (``make handoff-check``, R9).
+Two of them miss in the block's own analysis: setup from the event inputs at
+port 0's input clock gate, and hold in ``func`` from ``scan_in_17`` into the
+first flop of chain 17. The outputs meet setup and hold.
 
 
 APB crossing
@@ -360,7 +364,7 @@ reset synchronizers are in none of them.
 
    * - chains
      - clock
-     - length (flops), R4
+     - length (flops), R9
      - ports
    * - 0 to 4, 6 to 17
      - ``clk``
@@ -371,10 +375,9 @@ reset synchronizers are in none of them.
      - 67
      - ``scan_in_5``, ``scan_out_5``
 
-R4's final netlist holds 13,603 scan flops. A shift through every chain passes
+R9's final netlist holds 13,603 scan flops. A shift through every chain passes
 in simulation on that netlist, every chain at its stitched length (``make
-scan-sim``, R4 at 7f589de). In ``func`` and ``mbist`` ``scan_en`` must be held
-low.
+scan-sim``, R9). In ``func`` and ``mbist`` ``scan_en`` must be held low.
 
 Memory BIST
 -----------
@@ -387,8 +390,9 @@ background, 5,120 operations.
    before the BIST mode rises.
 3. ``mbist_done`` rises within 5,200 ``clk`` cycles of the BIST mode rising
    (36.4 us at 7.0 ns) and stays high. The clean run took 5,131 cycles in the
-   simulation of R4's final netlist, and a stuck cell planted in macro 5 raised
-   ``mbist_fail`` with that macro's mask bit (``make bist-sim``, R4 at 7f589de).
+   simulation of R9's final netlist. A stuck cell planted in macro 5 raised
+   ``mbist_fail`` from cycle 342 with that macro's mask bit, and ``mbist_done``
+   still rose after 5,131 cycles (``make bist-sim``, R9).
 4. ``mbist_fail`` is high if any macro failed, and can rise before
    ``mbist_done``. The fail mask, one bit a macro, is in ``STATUS`` bits 25:16.
 5. Drop ``mbist_en``. The calendars are swept for 256 cycles, and ``ev_ready``
@@ -413,106 +417,105 @@ VSS tap, centre to centre.
    * - tap
      - net
      - centre (um)
-     - at peak (mA), R4
-     - at 1.25 times peak (mA), R4
+     - at peak (mA), R9
+     - at 1.25 times peak (mA), R9
    * - north W/6
      - VDD
      - 426.590, 1737.910
-     - 26.96
-     - 33.70
+     - 27.04
+     - 33.79
    * - north W/6
      - VSS
      - 446.590, 1737.910
-     - 28.94
-     - 36.18
+     - 29.03
+     - 36.29
    * - north W/2
      - VDD
      - 1299.770, 1737.910
-     - 29.33
-     - 36.66
+     - 29.42
+     - 36.77
    * - north W/2
      - VSS
      - 1319.770, 1737.910
-     - 31.43
-     - 39.29
+     - 31.53
+     - 39.41
    * - north 5W/6
      - VDD
      - 2172.950, 1737.910
-     - 36.85
-     - 46.07
+     - 36.96
+     - 46.21
    * - north 5W/6
      - VSS
      - 2192.950, 1737.910
-     - 38.37
-     - 47.97
+     - 38.49
+     - 48.12
    * - south W/4
      - VDD
      - 644.885, 8.450
-     - 25.15
-     - 31.44
+     - 25.23
+     - 31.54
    * - south W/4
      - VSS
      - 664.885, 8.450
-     - 22.76
-     - 28.45
+     - 22.83
+     - 28.53
    * - south 3W/4
      - VDD
      - 1954.655, 8.450
-     - 33.41
-     - 41.77
+     - 33.51
+     - 41.89
    * - south 3W/4
      - VSS
      - 1974.655, 8.450
-     - 30.20
-     - 37.75
+     - 30.29
+     - 37.87
 
 The currents come from the sign-off's static analysis at the peak workload's
-power, 182.0 mW, which is 151.7 mA a rail (``make em-check``, R4 at 7f589de).
-The chip's feed to the busiest tap (north 5W/6 VSS) carries 48.0 mA at 1.25
-times peak, so it needs at least 5.0 um of TopMetal2 under 60% of the LEF's DC
-limit (9.6 mA/um).
+power, 182.6 mW, which is 152.2 mA a rail (``make signoff`` and ``make
+em-check``, R9). The chip's feed to the busiest tap (north 5W/6 VSS) carries
+48.12 mA at 1.25 times peak, so it needs at least 5.02 um of TopMetal2 to stay
+under 60% of the LEF's DC limit (9.6 mA/um).
 
 Inside the block every grid segment and via array stays under 60% of the DC
 limit at 1.25 times peak. The table gives the worst of each layer as a share of
-that 60% budget (``make em-check``, R4 at 7f589de).
+that 60% budget (``make em-check``, R9).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 12 74
 
    * - layer
-     - share, R4
+     - share, R9
      - worst segment or via array
    * - Metal1
-     - 43.6%
-     - VSS, (1766.33, 744.66) um, 0.262 mA/um
+     - 43.7%
+     - VDD, (737.21, 22.68) um, 0.262 mA/um
    * - Via1 to Via4
-     - 26.0%
-     - VSS stack under the south W/4 tap, (664.585, 18.805) um, 0.0624 mA a cut
+     - 26.1%
+     - VSS stack under the south W/4 tap, (664.585, 18.805) um, 0.0626 mA a cut
    * - Metal4
-     - 71.9%
+     - 72.1%
      - VDD stripe under the south 3W/4 tap, (1956.94, 38.54) to (1958.14,
-       55.557) um, 0.863 mA/um
+       55.557) um, 0.866 mA/um
    * - Metal5
-     - 44.9%
+     - 45.0%
      - VDD strap over history bank 1 beside the south 3W/4 tap, (1948.11,
-       40.46) um, 18 um wide, 0.539 mA/um
+       40.46) um, 18 um wide, 0.540 mA/um
    * - TopVia1
-     - 36.9%
-     - VDD array under the south 3W/4 tap, 66 cuts, 0.310 mA a cut
+     - 37.1%
+     - VDD array under the south 3W/4 tap, 66 cuts, 0.311 mA a cut
    * - TopMetal1
-     - 53.3%
-     - VSS under the north 5W/6 tap, 4.796 mA/um
+     - 53.5%
+     - VSS under the north 5W/6 tap, 4.811 mA/um
    * - TopVia2
-     - 19.2%
-     - VDD array of the north 5W/6 tap, 40 cuts, 1.152 mA a cut
+     - 19.3%
+     - VDD array of the north 5W/6 tap, 40 cuts, 1.155 mA a cut
    * - TopMetal2
-     - 31.3%
-     - VSS tap north 5W/6, 3.005 mA/um
+     - 31.4%
+     - VSS tap north 5W/6, 3.014 mA/um
 
-The worst in the block is the Metal4 stripe at 71.9% of the budget, which is
-43.1% of the DC limit. R3's Metal5 strap at the same place was at 104.5%, before
-the straps beside the taps were widened.
+The worst in the block is the Metal4 stripe at 72.1% of the budget, which is
+43.3% of the DC limit.
 
 The specification limits the static drop to 2% of 1.20 V (24.0 mV) per rail at
 1.25 times peak. The block's drop and the chip grid's drop up to the taps add, so
@@ -523,26 +526,26 @@ the limit is shared between them.
    :widths: 12 22 22 22 22
 
    * - rail
-     - block, at peak, R4
-     - block, at 1.25 times peak, R4
-     - left to the chip grid, R4
-     - worst node, R4
+     - block, at peak, R9
+     - block, at 1.25 times peak, R9
+     - left to the chip grid, R9
+     - worst node, R9
    * - VDD
-     - 9.72 mV (0.81%)
-     - 12.15 mV (1.01%)
-     - 11.85 mV (0.99%)
-     - (1807.92, 718.20) um, a filler at the column's west edge beside
-       calendar 5
+     - 9.89 mV (0.82%)
+     - 12.36 mV (1.03%)
+     - 11.64 mV (0.97%)
+     - (1800.00, 861.84) um, a filler on Metal1 west of calendar 4's
+       south-west corner
    * - VSS
-     - 9.42 mV (0.79%)
-     - 11.78 mV (0.98%)
-     - 12.22 mV (1.02%)
-     - (1812.00, 865.62) um, a filler at the column's west edge beside
-       calendar 4
+     - 9.58 mV (0.80%)
+     - 11.97 mV (1.00%)
+     - 12.03 mV (1.00%)
+     - (1812.00, 865.62) um, a filler on Metal1 at the column's west edge
+       beside calendar 4
 
-The drops are read by ``make ir-report`` from R4's sign-off run (7f589de),
-which fed the block at the ten taps as ideal sources. *Dornie-TMX power grid*
-derives the block's grid.
+The drops are read by ``make ir-report`` from R9's sign-off run, which fed the
+block at the ten taps as ideal sources. *Dornie-TMX power grid* derives the
+block's grid.
 
 
 Routing and keep-outs
@@ -558,139 +561,40 @@ grid stops at the block's edge and joins it only at the ten taps.
 State and open items
 ====================
 
-The figures above come from R4 (commit 09f84fd, resumed at 1188c7f, 9a49d64
-and, for its final database, its sign-off and its own checks, 7f589de), with the
-views written by ``make handoff`` on its routed block. The final database has no
-ECO, because ``make signoff`` leaves the ECO stage out at 7f589de. Its
-incremental route sent the nets that it changed round its own congestion.
+The figures above come from R9, with the views written by ``make handoff`` on
+its routed block. The final database has no ECO, because ``make signoff``
+leaves the ECO stage out. That stage's incremental route on the routed block
+detours the nets that it changes, and costs more setup than its repair gains.
 
-R4's sign-off ends SIGNOFF FAIL, and the block is not signed off. Two of its
-failures are bookkeeping at 7f589de. The clocks check fails only because a
-pending row for the clock checks was still listed while every clock check
-passed, and the record check fails because the committed run table held R3's
-figures. Slack and electrical are open. DRC, LVS, antennas, routing, the
-power grid and the IR check pass. The project's own checks in the same run
-pass: scan shift, the four-state reset simulation on RTL and netlist, BIST,
-current density, clock trunk width, pin order and the hand-off check. The
-floorplan and scan check passes 46 items and skips one, the halo check by cell,
-because it reads the placement before legalization, so the halo there rests on
-the cut rows alone.
+R9's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
+signed off. Slack and electrical are open on their pending rows. DRC, LVS,
+antennas, routing, the power grid, the IR check and the clock checks pass. The
+project's own checks in the same run pass: scan shift, the four-state reset
+simulation on RTL and netlist, BIST, current density, clock trunk width, pin
+order and the hand-off check. The floorplan and scan check passes 46 items and
+skips one, the halo check by cell, because it reads the placement before
+legalization, so the halo there rests on the cut rows alone.
 
 These items are open:
 
-- Setup misses by 1.554 ns at the slow corner in ``func`` and ``mbist`` (479
-  endpoints), on weak gates that drive long wires across the calendar channels'
-  mouths. Hold misses by 0.103 ns at slow, 0.150 ns at typical and 0.188 ns at
-  fast, on scan hops into output 4's read registers. At the ports the block
-  misses setup by 0.29 ns from the event inputs (slow).
-- 112 pins are over their slew limit, 73 over their capacitance limit and 2
-  over their fanout limit at slow. Nothing repairs them after routing while
-  the ECO stage is out of the run.
-- The clock tree's mean insertion is 3.41 ns at slow and its skew 0.696 ns,
-  against the 2 ns and 0.3 ns aimed at. The sign-off's clock checks pass.
-  Port budgets count from the mean arrival, so the insertion costs no port
-  time, but it costs power and on-chip variation.
-- No clean, unresumed run of 7f589de has been made.
-
-Closed since R3: the port skew (0.397 ns at slow, from 1.189 ns), the current
-density (worst 71.9% of the budget, from R3's 104.5%) and hold from the scan
-inputs at the ports (+0.04 ns, from -0.16 ns). No figure in these notes is
-still R3's.
-
-
-R7's figures
-============
-
-R7's views pass the hand-off check as R4's do: the netlist, the slow parasitics
-and the ``func`` constraints load without a warning, and in a top the abstract,
-the model and the netlist give the same 1,134 signal pins, which the router
-reaches from outside the outline at 3,522 access points (``make handoff-check``
-on R7's views). The pin order is unchanged.
-
-The clock at the port registers, from the block's clock pin without derates
-(``make port-clock`` on R7's final database and hand-off parasitics, whose
-capacitance carries the corner factors). The mean of all ``clk`` registers is
-3.412 ns at slow and 1.467 ns at fast, and of ``pclk`` 0.878 and 0.372 ns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 28 28
-
-   * - port registers
-     - clock
-     - slow, min / mean / max (ns), R7
-     - fast, min / mean / max (ns), R7
-   * - event inputs, with the ports' clock gates
-     - ``clk``
-     - 2.609 / 3.354 / 3.537
-     - 1.119 / 1.441 / 1.524
-   * - ``ev_ready``
-     - ``clk``
-     - 3.393 / 3.425 / 3.537
-     - 1.453 / 1.473 / 1.524
-   * - trigger outputs
-     - ``clk``
-     - 3.389 / 3.619 / 3.842
-     - 1.450 / 1.617 / 1.774
-   * - ``vec_in``
-     - ``clk``
-     - 3.419 / 3.428 / 3.452
-     - 1.472 / 1.491 / 1.501
-   * - ``vec_out``
-     - ``clk``
-     - 3.400 / 3.409 / 3.423
-     - 1.455 / 1.462 / 1.476
-   * - APB inputs
-     - ``pclk``
-     - 0.357 / 0.876 / 0.907
-     - 0.147 / 0.369 / 0.382
-   * - APB outputs
-     - ``pclk``
-     - 0.861 / 0.865 / 0.873
-     - 0.363 / 0.367 / 0.376
-
-Power at the peak workload is 182.6 mW (R7 sign-off), 152.2 mA a rail. The
-current through each tap at peak and at 1.25 times peak (``make em-check`` on
-R7's database; the sign-off's ``ir`` group passes):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 24 24 24
-
-   * - rail
-     - edge
-     - x (um)
-     - at peak (mA), R7
-     - at 1.25 times peak (mA), R7
-   * - VDD
-     - north
-     - 426.590 / 1299.770 / 2172.950
-     - 27.04 / 29.42 / 36.96
-     - 33.79 / 36.77 / 46.21
-   * - VDD
-     - south
-     - 644.885 / 1954.655
-     - 25.23 / 33.51
-     - 31.54 / 41.89
-   * - VSS
-     - north
-     - 446.590 / 1319.770 / 2192.950
-     - 29.03 / 31.53 / 38.49
-     - 36.29 / 39.41 / 48.12
-   * - VSS
-     - south
-     - 664.885 / 1974.655
-     - 22.83 / 30.29
-     - 28.53 / 37.87
-
-The worst current density is 72.1% of the allowed density (60% of the LEF DC
-limit at 1.25 times peak), on a Metal4 VDD segment at (1956.9, 38.5 um) beside
-the south tap at x 1954.7; Metal5 reaches 45.0% and TopMetal1 53.5%. The
-block's static drop at peak is 9.89 mV on VDD (0.82%) at (1800.0, 861.8 um) and
-9.58 mV on VSS (0.80%); at 1.25 times peak the block drops 12.36 mV on VDD,
-which leaves 11.64 mV (0.97%) of the 2% to the chip grid up to the taps
-(``make ir-report``, R7).
-
-R7's sign-off ends SIGNOFF OPEN, and the block is not signed off: setup -1.427 ns at slow, hold -0.069 ns
-at fast, 9 slew and 9 capacitance misses on SRAM pins, each on its pending row;
-DRC, LVS, antenna, routing, IR and clocks pass.
+- Setup misses by 1.427 ns at the slow corner in ``func`` and ``mbist`` (344
+  endpoints), worst from ``u_history.pointer[0]`` to ``u_history.record[38]``.
+  Among the misses are port paths from the event inputs, the worst 0.30 ns
+  short from ``ev_valid[0]`` to port 0's input clock gate. The typical and fast
+  corners meet setup.
+- Hold misses by 0.012 ns at slow, 0.011 ns at typical and 0.069 ns at fast.
+  At slow the one endpoint is the port path from ``scan_in_17`` into the first
+  flop of chain 17, which the timing model does not show (see Views). At fast
+  17 endpoints miss, the worst from output 5's ``insert_fine[1]`` to calendar
+  5's ``A_DIN[24]``.
+- 9 pins are over their slew limit and 9 over their capacitance limit at slow,
+  all of them SRAM pins. The worst are calendar 5's ``A_BIST_MEN`` at 1.502 ns
+  against 0.595 ns and calendar 6's ``A_DOUT[21]`` at 90.7 fF against 64 fF.
+  Fanout is within its limit. Nothing repairs these pins after the detailed
+  route while the ECO stage is out of the run.
+- The clock tree's mean insertion is 3.41 ns at slow and its skew 0.814 ns (the
+  sign-off's measure), against the 2 ns and 0.3 ns aimed at. The sign-off's
+  clock checks pass, since every port register is within 0.5 ns of the mean,
+  and the clock slew is 123 ps at typical. Port budgets count from the mean
+  arrival, so the insertion costs no port time, but it costs power and on-chip
+  variation.

@@ -204,7 +204,11 @@ Every layer is within 60% of the LEF limit at 1.25 times peak. The drop rose a
 little with 2.3 mW more power: 9.72 mV (0.81%) on VDD at the west edge of the
 column (1807.9, 718.2 um) and 9.42 mV (0.79%) on VSS (1812.0, 865.6 um).
 
-Each tap's current at peak came out as follows.
+On R9, the release database, the same Metal4 stripe is the worst segment at
+72.1% of the allowed density and the Metal5 strap reaches 45.0%, and the drop
+is 9.89 mV (0.82%) on VDD at (1800.0, 861.8 um) and 9.58 mV (0.80%) on VSS at
+(1812.0, 865.6 um) (``make em-check`` and ``make ir-report`` on R9's sign-off
+run). Each tap's current at peak came out as follows in R9.
 
 .. list-table::
    :header-rows: 1
@@ -213,27 +217,27 @@ Each tap's current at peak came out as follows.
      - VDD (mA)
      - VSS (mA)
    * - north W/6
-     - 28.5
-     - 30.4
-   * - north W/2
-     - 30.0
-     - 32.0
-   * - north 5W/6
-     - 36.1
-     - 38.0
-   * - south W/4
      - 27.0
-     - 24.1
+     - 29.0
+   * - north W/2
+     - 29.4
+     - 31.5
+   * - north 5W/6
+     - 37.0
+     - 38.5
+   * - south W/4
+     - 25.2
+     - 22.8
    * - south 3W/4
-     - 28.4
-     - 25.5
+     - 33.5
+     - 30.3
 
 
 Current density
 ===============
 
-The worst tap, VSS at 5W/6 north, carries 38.0 mA at peak and 47.5 mA at 1.25
-times peak. By hand:
+The worst tap, VSS at 5W/6 north, carries 38.5 mA at peak and 48.1 mA at 1.25
+times peak (R9). By hand:
 
 .. list-table::
    :header-rows: 1
@@ -244,15 +248,15 @@ times peak. By hand:
      - allowed
      - share
    * - TopMetal2 tap, 10 um
-     - 4.75 mA/um
+     - 4.81 mA/um
      - 9.6 mA/um
-     - 49%
+     - 50%
    * - TopVia2 under the tap, 40 cuts
-     - 1.19 mA a cut
+     - 1.20 mA a cut
      - 6 mA
      - 20%
    * - TopMetal1 strap under the tap, 10 um
-     - 4.75 mA/um
+     - 4.81 mA/um
      - 9 mA/um
      - 53%
    * - worst rail stack, 0.092 mA at peak, 2 cuts

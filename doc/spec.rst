@@ -821,10 +821,11 @@ mean arrival of all registers, the sign-off's rule. Its list of port registers
 1.189 ns at worst). ``make clock-report`` writes the same table from the final
 database with its extracted parasitics.
 
-On R4's routed block the sign-off measures a mean register arrival of
-3.41 ns at slow, 2.16 ns at typical and 1.47 ns at fast, a skew of 0.70 ns at
-slow, and port registers at most 0.397 ns from the mean (0.330 and 0.284 ns
-at typical and fast), with the worst clock pin transition 146 ps at typical.
+On R9's routed block, the release database, the sign-off measures a mean
+register arrival of 3.41 ns at slow, 2.16 ns at typical and 1.47 ns at fast, a
+skew of 0.81 ns at slow, and port registers at most 0.430 ns from the mean
+(0.357 and 0.306 ns at typical and fast), with the worst clock pin transition
+123 ps at typical.
 The tree builder's H-tree and the padding give about 3.4 ns of insertion at
 slow, well above the 2 ns that a tree designed from the floorplan with its own
 trunk would reach, and the skew is above the 0.3 ns aimed at. Port budgets

@@ -19,10 +19,10 @@ BIST on a netlist. ``tests/cases/`` holds the directed cases and
 Figures name their run. R3 is ``make signoff`` from a clean checkout of commit
 108335c, resumed at d08d49c, on the frozen RTL with the adder unit (commit
 e829860). CI passed on a clean checkout of commit 44bd9d6, and its function
-checks gave the same figures as R3's. The own checks' table gives R7's figures: ``make signoff`` from a clean
-checkout of commit 9983fc1, resumed once from its tree database (runs/, R7),
-whose ``make signoff`` ran them all after its sign-off. CI passed on a clean checkout of 9983fc1 (46 passed, 0
-failed).
+checks gave the same figures as R3's. The own checks' table gives the figures
+of R9, the release run: ``make signoff`` from a clean checkout of commit
+65c660c with an empty build folder, not resumed (runs/, R9), whose ``make
+signoff`` ran them all after its sign-off.
 
 
 Reference model
@@ -637,7 +637,7 @@ each was seen to fail on.
 
    * - target
      - checks
-     - R7
+     - R9
      - seen to fail on
    * - ``scan-sim``
      - Traces every chain of the final netlist from ``scan_in_N`` to
@@ -737,3 +737,9 @@ Known gaps
   recorded run on a bad input.
 - The floorplan check holds the stitched global placement, not the routed
   database, to the floorplan rules.
+- ``make handoff-check`` prints the count of drivers that the slow SPEF leaves
+  unannotated (1,083 on R7's views) and judges none of them. A probe of R7's
+  views by hand found that every one of them drives no load: 19 input ports
+  and 1,064 buffers and inverters whose outputs are open (every 25th of them,
+  sampled by name, is one of the tree's ``clkload`` dummy loads). The check
+  itself would pass a loaded driver without parasitics.

@@ -203,6 +203,51 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets
      - port skew 0.430 ns, clock skew 0.814 ns (sign-off); 9 slew and 9 capacitance misses
+   * - T3
+     - 9983fc1's ECO stage (``flow/eco.tcl``) on R7's routed database, 8 threads
+     - ECO to its extraction
+     - -1.427 before, -0.439 on its estimates after the repair, -13.725 after its reroute (slow)
+     - -336.3 after its reroute
+     - +0.156 slow, +0.047 fast after its reroute
+     - congested incremental route (GRT-0115)
+     - 0 router violations, 0 antenna nets after 2 antenna rounds
+     - 57 slew and capacitance misses after the reroute, against 9 before; the stage stays out of ``make signoff``
+   * - R8
+     - b9be6e2 (ECO stage on)
+     - stopped at the start of the global route after T3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - synthesis, placement and tree databases byte for byte R7's
+   * - T4
+     - 9983fc1 with a second repair round by sizing after the global route's legalization, on R7's tree database, 3 threads
+     - global route with both repair rounds
+     - -1.706 before the second round, -0.823 after it, -1.304 after its legalization and incremental route
+     - -105.5
+     - +0.125 slow, +0.046 fast
+     - 6 congested cells at channel 2's mouth
+     - not routed
+     - the round gains 0.4 ns on R7 at the global route; not in the flow
+   * - T5
+     - T3 without the ECO's moves across the column's edge, on R7's routed database, 3 threads
+     - ECO to its extraction
+     - -0.439 on its estimates after the repair, -14.192 after its reroute (slow)
+     - -333.7 after its reroute
+     - +0.157 slow, +0.048 fast after its reroute
+     - incremental route congested
+     - 0 router violations, 0 antenna nets after 3 antenna rounds
+     - nets that cross the mouth of channel 2 again are detoured round the calendars (0.53 pF)
+   * - R9
+     - 65c660c, clean checkout, empty build folder, flow not resumed; sign-off run again by hand after an out-of-memory kill
+     - ``make signoff`` and ``make release-check``
+     - -1.427 (sign-off, slow)
+     - -81.6 (sign-off, slow)
+     - -0.012 slow, -0.069 fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - release 1.0; SIGNOFF OPEN; port skew 0.430 ns, clock skew 0.814 ns; 9 slew and 9 capacitance misses
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -234,7 +279,10 @@ Records:
   ECO stage's three attempts and the sign-off target without it.
 - *R7: sign-off's capacitance factors and repair on the global route*, why the
   flow read setup 0.5 ns better than the sign-off, trial T1, and the run.
+- *R9: the release run, with trials T3 to T5*, the release run of 1.0, the
+  ECO stage on R7's routed database, with and without its moves across the
+  column's edge, and a second repair round by sizing.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
-- The layout picture of the README shows the final database of R7, drawn by
+- The layout picture of the README shows the final database of R9, drawn by
   the layout picture scripts (``make picture``).

@@ -9,111 +9,107 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-The design is **not signed off**. The latest full run, R7, is `make signoff`
-from a clean checkout of commit 9983fc1 with an empty build folder. A process
-kill meant for a trial also stopped it at the start of its global-route stage,
-and it was started again in the same checkout and build folder from its tree
-database, byte for byte R4's (runs/, R7); it is therefore a resumed run, and
-no release run has been made. Its sign-off ends SIGNOFF OPEN: 27 groups pass,
-and slack and electrical fail on their pending rows. Setup misses by 1.427 ns at
+The design is **not signed off**. Release 1.0 is commit 65c660c, built by run
+R9: `make signoff` from a clean checkout with an empty build folder, at 12
+threads. Its flow ran once to the GDS and the hand-off views, not resumed. Its
+sign-off was stopped by the kernel's out-of-memory killer and run again by hand
+with the same command on the same database (runs/, R9). The sign-off ends SIGNOFF OPEN: 27 groups pass, and
+slack and electrical fail on their pending rows. Setup misses by 1.427 ns at
 slow, hold by 0.012 ns at slow and 0.069 ns at fast, and 9 SRAM pins break a
-slew limit and 9 a capacitance limit. Every own check passes. Figures below name the run that made them.
+slew limit and 9 a capacitance limit. The release bars (`--release`) fail on
+the same two groups. Every own check passes. Every figure below is R9's
+unless its row names another run.
 
-![dornie_tmx final layout of run R7](runs/layout_final.png)
+![dornie_tmx final layout of run R9](runs/layout_final.png)
 
-The picture shows the final database of R7 (grey: cells; blue outlines: the
-eight calendars in four facing pairs in the east column and the two history
-banks on the south edge; pink and blue stripes: TopMetal1 straps; red marks:
-the ten TopMetal2 supply taps). It is drawn by the layout picture scripts
-(`make picture`).
+The picture shows R9's final database (grey: cells; blue outlines: the eight
+calendars in four facing pairs in the east column and the two history banks on
+the south edge; pink and blue stripes: TopMetal1 straps; red marks: the ten
+TopMetal2 supply taps). It is drawn by the layout picture scripts (`make
+picture`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | `signoff --only bench`, f8ad38f |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, f8ad38f |
-| coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | `signoff --only coverage`, f8ad38f |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, f8ad38f |
-| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | synthesis, R4 and R7 |
-| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R7 sign-off |
+| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | R9 sign-off, `bench` |
+| bench runs | all pass | 12 of 12 | R9 sign-off, `bench` |
+| coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | R9 sign-off, `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | R9 sign-off, `mutants` |
+| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | R9 synthesis and sign-off |
+| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R9 sign-off |
 | utilization at floorplan | 52% | 51.8% | P11 |
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
-| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R4; R7's tree database is byte for byte R4's |
-| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R7, `cts_branches_balanced.txt` |
-| global route overflow | none | 0, and no congested cell after the repair's incremental route | R7 |
-| repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`); 27 minutes | R7, `groute_repair.txt`, `groute_timing.txt` |
-| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds, 50 min | R7 |
-| routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R7, `final_timing.txt` |
-| ECO stage | | left out of `make signoff` (`ECO_STAGE=0`): in R4 its incremental route sent changed nets round its congestion (setup -13.2 ns after it) | R4 |
-| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) (R4: -1.554, -0.103, -0.150, -0.188) | R7, `make signoff` |
-| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow (R4: 112, 73, 2); worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R7, same run |
-| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps (R4: 0.397 ns, 0.696 ns, 3.41 ns, 146 ps) | R7, same run |
-| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R7, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 72.1% of the allowed density, a Metal4 VDD segment at (1956.9, 38.5 um) beside the south tap at x 1954.7; Metal5 45.0%, TopMetal1 53.5% | R7, `make em-check` |
-| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains (longest 797 flops); reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R7, `make scan-sim reset-sim bist-sim` |
-| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R7, `make check-trunk` |
-| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.85 to 4.03 ns at slow (mean 3.41), 1.22 to 1.78 ns at fast; port registers at most 0.431 ns from the mean at slow, 0.306 at fast | R7, `make clock-report` |
-| utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R7, `make clock-report` |
-| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R7, `make pin-order-check check-floorplan` |
-| hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R7, `make handoff-check` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R7, `make signoff` |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 27 groups pass, DRC, LVS, antenna, routing and IR among them; slack and electrical fail, as open items do under the release bars; record fails against the start commit's runs/signoff.csv (R3's figures) | R7's database, `make release-check` |
+| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R9, `cts_timing.txt` |
+| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R9, `cts_branches_balanced.txt` |
+| global route overflow | none | 0, and no congested cell after the repair's incremental route | R9 |
+| repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R9, `groute_repair.txt`, `groute_timing.txt` |
+| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R9 |
+| routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R9, `final_timing.txt` |
+| ECO stage | | out of `make signoff` (`ECO_STAGE=0`): on R7's routed database, the same as R9's, its repair reached -0.439 ns on its estimates and its reroute then read -13.725 ns (T3), and -14.192 ns without its moves across the column's edge (T5), since nets that cross the mouth of channel 2 again are sent round the calendars | trials T3 and T5 |
+| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R9 sign-off |
+| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R9, same run |
+| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R9, same run |
+| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R9, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 72.1% of the allowed density, a Metal4 VDD segment at (1956.9, 38.5 um) beside the south tap at x 1954.7; Metal5 45.0%, TopMetal1 53.5% | R9, `make em-check` |
+| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains (longest 797 flops); reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R9, `make scan-sim reset-sim bist-sim` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R9, `make check-trunk` |
+| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.85 to 4.03 ns at slow (mean 3.41), 1.22 to 1.78 ns at fast; port registers at most 0.431 ns from the mean at slow, 0.306 at fast | R9, `make clock-report` |
+| utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R9, `make clock-report` |
+| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R9, `make pin-order-check check-floorplan` |
+| hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R9, `make handoff-check` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R9, the sign-off of `make signoff` run again by hand |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 28 groups pass, `record` among them against the runs/signoff.csv of 65c660c; slack and electrical fail, as open items do under the release bars | R9's database, `make release-check` |
 
 ## Release 1.0
 
-Release 1.0 is not made: no clean, unresumed `make signoff` has given SIGNOFF
-PASS, and the release bars fail on the open items.
+Release 1.0 is commit 65c660c and the database that R9 built from it. It is
+not signed off. R9 is `make signoff` from a clean checkout of 65c660c with an
+empty build folder, at 12 threads, not resumed (runs/, R9). Its flow ran
+through once, to the GDS and the hand-off views. `make release-check` ran the
+release bars on its database beside the sign-off. The sign-off itself, with
+`--record`, was stopped after its LVS by the kernel's out-of-memory killer,
+with the release bars' run and a trial holding memory beside it. It was
+started again by hand with the same command on the same database, and `make
+em-check ir-report`, which read its folder, ran after it. Every other own
+check ran in `make signoff`. The hand-off views, the pin order, the IR and
+current density reports and the BIST simulation on the final netlist all come
+from R9, and doc/integration.rst gives their figures.
 
-The latest full run is R7 (runs/, R7): `make signoff` from a clean checkout
-of commit 9983fc1 with an empty build folder, at 12 threads. It carries two
-changes against R4, both from R4's reports:
+R9 runs the same flow as R7 (commit 9983fc1), which was resumed once at its
+global route. The flow repeats exactly at a fixed thread count: R9's
+synthesis, placement, tree, global route, detailed route, final database and
+GDS are byte for byte R7's, so R7's figures are R9's.
 
-- The sign-off times the slow corner with the extracted capacitance scaled by
-  1.12 and the fast corner by 0.88 (the C_UNIT line of its SPEF per corner),
-  and the flow had timed both at nominal: on R4's layout the flow read setup
-  -1.059 ns where the sign-off read -1.554 ns, with the same SPEF otherwise.
-  The stages from the global route on now estimate and read extraction with
-  the same factors (`flow/rc.tcl`), so the flow's routed figures are the
-  sign-off's (R7: -1.427 ns in the flow's extraction).
-- The global-route stage repairs design rules, setup and hold on global-route
-  parasitics, since placement estimates miss the route's detours (R4's worst
-  net, 56 fF estimated and 110 fF routed).
+Closed:
 
-A process kill meant for trial T1's global-route stage also stopped R7's, and
-R7 was started again at the same commit in the same checkout and build folder
-from its tree database. Its stages through the tree ran once, and their
-databases are byte for byte R4's. R7's sign-off ran with `--record`, and
-`make release-check` ran the release bars on its database beside it.
+- Function: bench, coverage and mutants pass at the frozen RTL.
+- Layout: DRC, LVS, antennas, routing, placement, the power grid and IR pass;
+  the global route ends with no overflow and the detailed route with no
+  violation, without relying on `ROUTE_WITH_OVERFLOW`.
+- Clocks: every sign-off clock check passes (port skew 0.430 ns against 0.5,
+  clock slew 123 ps against 150).
+- Current density: worst 72.1% of the allowed density (R3: 104.5%).
+- Hand-off: views, pin order and the hand-off check pass.
 
-Closed since R4, on R7's database:
+Open, each with its row in signoff/pending:
 
-- The flow's routed timing is the sign-off's: the final stage's extraction,
-  read at the sign-off's capacitance factors, gives setup -1.427 ns, as the
-  sign-off does (R4: the flow -1.059, the sign-off -1.554).
-- Fanout: no pin over its limit (R4: 2).
-- The sign-off's figures are recorded by the run (`--record`), and the release
-  bars have run on the run's database (`make release-check`).
-
-Improved but open, each with its row in signoff/pending:
-
-- Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow (R4 -1.554), on
+- Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow, on
   `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` drives
   0.29 pF after the legalization that follows the global-route repair; 344
-  endpoints. Hold -0.012 ns at slow and -0.069 ns at fast (R4 -0.103 and
-  -0.188), 17 endpoints at fast. Three attempts have missed setup: the
-  balanced tree (R4), the ECO on extracted parasitics (R4, its incremental
-  route detoured the changed nets) and the repair on the global route at the
-  sign-off's factors (R7, the best figure). A second repair round after the
-  legalization took the global-route estimate to -0.724 ns in trial T2, whose
-  incremental route then ended congested (GRT-0232).
+  endpoints. Hold -0.012 ns at slow (from `scan_in_17` into chain 17) and
+  -0.069 ns at fast (17 endpoints). Four attempts have missed setup: the balanced tree (R4, -1.554), the
+  ECO on extracted parasitics (R4, and again T3 and T5, whose reroutes
+  detoured the changed nets, -13.7 and -14.2 ns), the repair on the global route at the sign-off's
+  capacitance factors (R7 and R9, -1.427, the best), and a second repair round
+  after the legalization (T2 stopped congested; T4, by sizing only, reached
+  -1.304 ns at the global route against R9's -1.706, and was not routed).
 - Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
-  slow, all on SRAM pins (R4: 112 and 73); no repair runs after the detailed
-  route, since the ECO stage is out of `make signoff`.
+  slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
+  and it is out of the run.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
-  its skew 0.81 ns in the sign-off's measure against 0.3; a trunk placed from
-  the floorplan has not been built.
-- R7 is resumed, so no clean, unresumed run exists at this commit.
+  its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
+  the floorplan has not been built. The sign-off's clock checks pass.
 
 ## Size
 
