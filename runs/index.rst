@@ -239,6 +239,15 @@ compares placements with each other only.
      - incremental route congested
      - 0 router violations, 0 antenna nets after 3 antenna rounds
      - nets that cross the mouth of channel 2 again are detoured round the calendars (0.53 pF)
+   * - T6
+     - T3 with the incremental route's layer adjustments at 0, on R9's routed database, 12 threads
+     - ECO to its extraction
+     - -0.439 on its estimates after the repair, -11.070 after its reroute (slow)
+     - -343.1 after its reroute
+     - +0.153 slow, +0.046 fast after its reroute
+     - no congestion reported
+     - 0 router violations, 0 antenna nets after 3 antenna rounds
+     - the same detours round the calendars; the adjustments are not their cause
    * - R9
      - 65c660c, clean checkout, empty build folder, flow not resumed; sign-off run again by hand after an out-of-memory kill
      - ``make signoff`` and ``make release-check``
@@ -279,9 +288,9 @@ Records:
   ECO stage's three attempts and the sign-off target without it.
 - *R7: sign-off's capacitance factors and repair on the global route*, why the
   flow read setup 0.5 ns better than the sign-off, trial T1, and the run.
-- *R9: the release run, with trials T3 to T5*, the release run of 1.0, the
+- *R9: the release run, with trials T3 to T6*, the release run of 1.0, the
   ECO stage on R7's routed database, with and without its moves across the
-  column's edge, and a second repair round by sizing.
+  column's edge and its layer adjustments, and a second repair round by sizing.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R9, drawn by

@@ -1,12 +1,12 @@
 ==========================================
-R9: the release run, with trials T3 to T5
+R9: the release run, with trials T3 to T6
 ==========================================
 
 R9 is the release run of 1.0: ``make signoff`` from a clean checkout of commit
 65c660c with an empty build folder, at 12 threads, not resumed. Its flow is
 R7's (commit 9983fc1). The commits between them change the documents and the
 ECO stage, which ``make signoff`` leaves out at 65c660c as it did at 9983fc1.
-Three trials ran beside it on R7's databases.
+Four trials ran beside and after it on R7's databases, which are R9's.
 
 First start (R8)
 ================
@@ -239,10 +239,24 @@ legalization, its two nets came back on guides out to x 2606 um and down to
 y 237 um or up to y 1173 um, at 0.53 pF.
 
 So any net that the ECO takes out and that must cross the mouth of channel 2
-is sent round the calendars. The detailed route had put those nets through
-the mouth on its real tracks, while the incremental global route counts the
-mouth's capacity less its layer adjustments (Metal2 0.5, Metal3 and Metal4
-0.15, Metal5 0.1) and finds it full. We expect an ECO whose incremental route
-runs without those adjustments, or that keeps the wires of nets whose pins did
-not move, to avoid the detours; neither has been tried, and the stage stays
-out of ``make signoff`` (``ECO_STAGE=0``).
+is sent round the calendars, although the detailed route had put it through
+the mouth before.
+
+Trial T6: the ECO's incremental route without layer adjustments
+===============================================================
+
+The incremental global route counts each layer's capacity less its
+adjustments (Metal2 0.5, Metal3 and Metal4 0.15, Metal5 0.1), so T6 ran T3
+again (12 threads, with the column moves) with every adjustment at 0. The
+incremental route no longer reported congestion, the detailed route took 7
+minutes and 3 antenna rounds 20 minutes (0 violations, 0 antenna nets), and
+the extraction read setup -11.070 ns at slow (TNS -343.1), hold +0.153 ns at
+slow and +0.046 ns at fast. ``_105466_`` to ``_105467_`` came back on guides
+out to x 2619 um and up to y 1173 um, as in T3, and calendar 5's compare into
+``u_mbist.fail_mask[5]`` is again the worst path, with the other calendars'
+``fail_mask`` bits next (-3.35 ns and better).
+
+The adjustments do not cause the detours. What is left to try is an ECO that
+keeps the wires of nets whose pins did not move and lets the detailed route
+mend the pins of resized cells in place, rather than taking every net of a
+touched cell out. The stage stays out of ``make signoff`` (``ECO_STAGE=0``).

@@ -46,7 +46,7 @@ picture`).
 | repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R9, `groute_repair.txt`, `groute_timing.txt` |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R9 |
 | routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R9, `final_timing.txt` |
-| ECO stage | | out of `make signoff` (`ECO_STAGE=0`): on R7's routed database, the same as R9's, its repair reached -0.439 ns on its estimates and its reroute then read -13.725 ns (T3), and -14.192 ns without its moves across the column's edge (T5), since nets that cross the mouth of channel 2 again are sent round the calendars | trials T3 and T5 |
+| ECO stage | | out of `make signoff` (`ECO_STAGE=0`): on R7's routed database, the same as R9's, its repair reached -0.439 ns on its estimates and its reroute then read -13.725 ns (T3), -14.192 ns without its moves across the column's edge (T5) and -11.070 ns with its incremental route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again are sent round the calendars | trials T3, T5 and T6 |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R9 sign-off |
 | electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R9, same run |
 | clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R9, same run |
@@ -99,8 +99,8 @@ Open, each with its row in signoff/pending:
   0.29 pF after the legalization that follows the global-route repair; 344
   endpoints. Hold -0.012 ns at slow (from `scan_in_17` into chain 17) and
   -0.069 ns at fast (17 endpoints). Four attempts have missed setup: the balanced tree (R4, -1.554), the
-  ECO on extracted parasitics (R4, and again T3 and T5, whose reroutes
-  detoured the changed nets, -13.7 and -14.2 ns), the repair on the global route at the sign-off's
+  ECO on extracted parasitics (R4, and again T3, T5 and T6, whose reroutes
+  detoured the changed nets, -13.7, -14.2 and -11.1 ns), the repair on the global route at the sign-off's
   capacitance factors (R7 and R9, -1.427, the best), and a second repair round
   after the legalization (T2 stopped congested; T4, by sizing only, reached
   -1.304 ns at the global route against R9's -1.706, and was not routed).
