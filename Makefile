@@ -180,10 +180,12 @@ $(B)/9_route.odb: $(B)/route.key
 # ECO ON THE ROUTED BLOCK
 # The last slew, capacitance, setup and hold misses are repaired on extracted parasitics, and only the
 # changed nets are routed again. The stage runs only with ECO_STAGE=1, and otherwise the routed database
-# passes on unchanged. Its incremental route detours the changed nets: in R4 its extraction read setup
-# -13.2 ns against -1.06 ns before it (the BIST compare nets of calendar 5 over 2.4 mm, 0.48 pF), and in
-# trial T3 on R7's routed database, where the global route had ended with no congested cell, -13.7 ns
-# against -1.43 before it and -0.44 on its own estimates after the repair.
+# passes on unchanged. Its incremental route used to detour the changed nets round the calendars (R4, and
+# trials T3 to T6 on R7's routed database: setup -11 to -14 ns after the reroute, against -1.43 before).
+# It now routes each changed net on the guides of the nets it came from as well, and takes out the fanout
+# buffers of its own repair_design: trial T9 on R10's routed database read -0.630 ns of setup and met
+# hold in the flow's extraction after its reroute. It stays out of make signoff until a whole run has
+# been signed off with it.
 ECO_STAGE ?= 0
 .PHONY: eco
 eco: $(B)/9_2_eco.odb
@@ -439,8 +441,9 @@ signoff: $(B)/10_final.gds handoff
 	exit $$status
 
 # RELEASE BARS
-# The release bars on the database that make signoff built, in a folder of their own, so that it can run
-# beside that sign-off once the final database and the hand-off views are written. It builds nothing.
+# The release bars on the database that make signoff built, in a folder of their own. It builds nothing.
+# Run it after that sign-off: beside it, with a trial running too, the kernel's out-of-memory killer
+# stopped the sign-off on this 47 GB machine (R9).
 RELEASE_RUN := build/signoff/release
 RELEASE_JOBS ?= 6
 .PHONY: release-check

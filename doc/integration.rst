@@ -11,11 +11,11 @@ south. The chip grid feeds the block through ten TopMetal2 taps on the north and
 south edges.
 
 The block is not signed off. Every measured figure in these notes comes from
-run R9 and is marked with it. R9 is ``make signoff`` from a clean checkout of
-commit 65c660c with an empty build folder, at 12 threads and not resumed. Its
-sign-off, its own checks and its hand-off views are all on its final database.
-The sign-off was stopped by an out-of-memory kill and run again by hand with
-the same command on that database.
+run R10 and is marked with it. R10 is ``make signoff`` from a clean checkout of
+commit 65c660c (release 1.0) with an empty build folder, at 12 threads, run
+once through and not resumed. Its sign-off, its own checks and its hand-off
+views are all on its final database, which is byte for byte that of the
+earlier runs R7 and R9 of the same flow.
 
 
 Views
@@ -53,15 +53,15 @@ functional constraints, and reads a top that holds the block as a macro from its
 abstract and slow model alone. In that top the abstract, the model and the
 netlist give the same 1,134 signal pins, and the router's pin access reaches all
 1,136 pins from outside the outline, with 3,522 access points (``make
-handoff-check``, R9).
+handoff-check``, R10).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - worst port path, slow
-     - block, R9
-     - model in a top, R9
+     - block, R10
+     - model in a top, R10
      - endpoint
    * - setup from the inputs
      - -0.30 ns
@@ -226,7 +226,7 @@ Every minimum delay is 0 ns. The asynchronous inputs have no hold check.
 The chip balances its own registers at the block's ports against the clock
 arrival at the block's port registers, at both corners. The table gives that
 arrival from the block's clock pin, without derates (``make port-clock`` on
-R9's final database and its hand-off parasitics). The mean of all registers of
+R10's final database and its hand-off parasitics). The mean of all registers of
 ``clk`` is 3.412 ns at the slow corner and 1.467 ns at the fast one, and of
 ``pclk`` 0.878 ns and 0.372 ns. The timing models hold these arrivals in their
 arcs.
@@ -237,8 +237,8 @@ arcs.
 
    * - port registers
      - clock
-     - slow, min / mean / max (ns), R9
-     - fast, min / mean / max (ns), R9
+     - slow, min / mean / max (ns), R10
+     - fast, min / mean / max (ns), R10
    * - event inputs, with the ports' clock gates
      - ``clk``
      - 2.609 / 3.354 / 3.537
@@ -285,13 +285,13 @@ arcs.
      - 0.373, 0.374
 
 The trigger output registers arrive up to 0.430 ns after the mean at the slow
-corner and 0.306 ns at the fast one. The sign-off measures R9's port skew as
+corner and 0.306 ns at the fast one. The sign-off measures R10's port skew as
 0.430 ns at slow, 0.357 ns at typical and 0.306 ns at fast, inside its 0.5 ns.
 The earliest event input endpoints are the ports' input clock gates, 0.802 ns
 before the mean at slow, whose enable is checked at the gate's own clock pin.
 
-R9's worst port paths at the slow corner, in the block's own analysis and in the
-timing model, are given in the table under Views (``make handoff-check``, R9).
+R10's worst port paths at the slow corner, in the block's own analysis and in the
+timing model, are given in the table under Views (``make handoff-check``, R10).
 Two of them miss in the block's own analysis: setup from the event inputs at
 port 0's input clock gate, and hold in ``func`` from ``scan_in_17`` into the
 first flop of chain 17. The outputs meet setup and hold.
@@ -364,7 +364,7 @@ reset synchronizers are in none of them.
 
    * - chains
      - clock
-     - length (flops), R9
+     - length (flops), R10
      - ports
    * - 0 to 4, 6 to 17
      - ``clk``
@@ -375,9 +375,9 @@ reset synchronizers are in none of them.
      - 67
      - ``scan_in_5``, ``scan_out_5``
 
-R9's final netlist holds 13,603 scan flops. A shift through every chain passes
+R10's final netlist holds 13,603 scan flops. A shift through every chain passes
 in simulation on that netlist, every chain at its stitched length (``make
-scan-sim``, R9). In ``func`` and ``mbist`` ``scan_en`` must be held low.
+scan-sim``, R10). In ``func`` and ``mbist`` ``scan_en`` must be held low.
 
 Memory BIST
 -----------
@@ -390,9 +390,9 @@ background, 5,120 operations.
    before the BIST mode rises.
 3. ``mbist_done`` rises within 5,200 ``clk`` cycles of the BIST mode rising
    (36.4 us at 7.0 ns) and stays high. The clean run took 5,131 cycles in the
-   simulation of R9's final netlist. A stuck cell planted in macro 5 raised
+   simulation of R10's final netlist. A stuck cell planted in macro 5 raised
    ``mbist_fail`` from cycle 342 with that macro's mask bit, and ``mbist_done``
-   still rose after 5,131 cycles (``make bist-sim``, R9).
+   still rose after 5,131 cycles (``make bist-sim``, R10).
 4. ``mbist_fail`` is high if any macro failed, and can rise before
    ``mbist_done``. The fail mask, one bit a macro, is in ``STATUS`` bits 25:16.
 5. Drop ``mbist_en``. The calendars are swept for 256 cycles, and ``ev_ready``
@@ -417,8 +417,8 @@ VSS tap, centre to centre.
    * - tap
      - net
      - centre (um)
-     - at peak (mA), R9
-     - at 1.25 times peak (mA), R9
+     - at peak (mA), R10
+     - at 1.25 times peak (mA), R10
    * - north W/6
      - VDD
      - 426.590, 1737.910
@@ -472,20 +472,20 @@ VSS tap, centre to centre.
 
 The currents come from the sign-off's static analysis at the peak workload's
 power, 182.6 mW, which is 152.2 mA a rail (``make signoff`` and ``make
-em-check``, R9). The chip's feed to the busiest tap (north 5W/6 VSS) carries
+em-check``, R10). The chip's feed to the busiest tap (north 5W/6 VSS) carries
 48.12 mA at 1.25 times peak, so it needs at least 5.02 um of TopMetal2 to stay
 under 60% of the LEF's DC limit (9.6 mA/um).
 
 Inside the block every grid segment and via array stays under 60% of the DC
 limit at 1.25 times peak. The table gives the worst of each layer as a share of
-that 60% budget (``make em-check``, R9).
+that 60% budget (``make em-check``, R10).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 12 74
 
    * - layer
-     - share, R9
+     - share, R10
      - worst segment or via array
    * - Metal1
      - 43.7%
@@ -526,10 +526,10 @@ the limit is shared between them.
    :widths: 12 22 22 22 22
 
    * - rail
-     - block, at peak, R9
-     - block, at 1.25 times peak, R9
-     - left to the chip grid, R9
-     - worst node, R9
+     - block, at peak, R10
+     - block, at 1.25 times peak, R10
+     - left to the chip grid, R10
+     - worst node, R10
    * - VDD
      - 9.89 mV (0.82%)
      - 12.36 mV (1.03%)
@@ -543,7 +543,7 @@ the limit is shared between them.
      - (1812.00, 865.62) um, a filler on Metal1 at the column's west edge
        beside calendar 4
 
-The drops are read by ``make ir-report`` from R9's sign-off run, which fed the
+The drops are read by ``make ir-report`` from R10's sign-off run, which fed the
 block at the ten taps as ideal sources. *Dornie-TMX power grid* derives the
 block's grid.
 
@@ -561,12 +561,13 @@ grid stops at the block's edge and joins it only at the ten taps.
 State and open items
 ====================
 
-The figures above come from R9, with the views written by ``make handoff`` on
+The figures above come from R10, with the views written by ``make handoff`` on
 its routed block. The final database has no ECO, because ``make signoff``
-leaves the ECO stage out. That stage's incremental route on the routed block
-detours the nets that it changes, and costs more setup than its repair gains.
+leaves the ECO stage out. At release 1.0 that stage's incremental route on the
+routed block detoured the nets that it changed, and cost more setup than its
+repair gained.
 
-R9's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
+R10's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
 signed off. Slack and electrical are open on their pending rows. DRC, LVS,
 antennas, routing, the power grid, the IR check and the clock checks pass. The
 project's own checks in the same run pass: scan shift, the four-state reset

@@ -204,11 +204,11 @@ Every layer is within 60% of the LEF limit at 1.25 times peak. The drop rose a
 little with 2.3 mW more power: 9.72 mV (0.81%) on VDD at the west edge of the
 column (1807.9, 718.2 um) and 9.42 mV (0.79%) on VSS (1812.0, 865.6 um).
 
-On R9, the release database, the same Metal4 stripe is the worst segment at
+On R10, the release database (byte for byte R9's), the same Metal4 stripe is the worst segment at
 72.1% of the allowed density and the Metal5 strap reaches 45.0%, and the drop
 is 9.89 mV (0.82%) on VDD at (1800.0, 861.8 um) and 9.58 mV (0.80%) on VSS at
-(1812.0, 865.6 um) (``make em-check`` and ``make ir-report`` on R9's sign-off
-run). Each tap's current at peak came out as follows in R9.
+(1812.0, 865.6 um) (``make em-check`` and ``make ir-report`` on R10's sign-off
+run). Each tap's current at peak came out as follows in R10.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ Current density
 ===============
 
 The worst tap, VSS at 5W/6 north, carries 38.5 mA at peak and 48.1 mA at 1.25
-times peak (R9). By hand:
+times peak (R10). By hand:
 
 .. list-table::
    :header-rows: 1

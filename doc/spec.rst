@@ -821,7 +821,7 @@ mean arrival of all registers, the sign-off's rule. Its list of port registers
 1.189 ns at worst). ``make clock-report`` writes the same table from the final
 database with its extracted parasitics.
 
-On R9's routed block, the release database, the sign-off measures a mean
+On R10's routed block, the release database (byte for byte R9's), the sign-off measures a mean
 register arrival of 3.41 ns at slow, 2.16 ns at typical and 1.47 ns at fast, a
 skew of 0.81 ns at slow, and port registers at most 0.430 ns from the mean
 (0.357 and 0.306 ns at typical and fast), with the worst clock pin transition

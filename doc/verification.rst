@@ -20,8 +20,8 @@ Figures name their run. R3 is ``make signoff`` from a clean checkout of commit
 108335c, resumed at d08d49c, on the frozen RTL with the adder unit (commit
 e829860). CI passed on a clean checkout of commit 44bd9d6, and its function
 checks gave the same figures as R3's. The own checks' table gives the figures
-of R9, the release run: ``make signoff`` from a clean checkout of commit
-65c660c with an empty build folder, not resumed (runs/, R9), whose ``make
+of R10, the release run: ``make signoff`` from a clean checkout of commit
+65c660c with an empty build folder, not resumed (runs/, R10), whose ``make
 signoff`` ran them all after its sign-off.
 
 
@@ -637,7 +637,7 @@ each was seen to fail on.
 
    * - target
      - checks
-     - R9
+     - R10
      - seen to fail on
    * - ``scan-sim``
      - Traces every chain of the final netlist from ``scan_in_N`` to

@@ -67,6 +67,22 @@ lap extract_before
 # The design is routed, so repair_timing keeps the extracted parasitics on the nets that it leaves alone
 # and estimates the nets that it changes from the incremental global route.
 remove_fillers
+# ROUTE GUIDES BEFORE THE ECO
+# The incremental global route sent changed nets that cross the full mouth of channel 2 round the calendars
+# by the die's east edge (T3 to T6: setup -11 to -14 ns after the reroute). The guides of every net before
+# the repair are kept, and each changed net is routed on the guides of the nets it came from as well as
+# its new ones (T7, T9).
+set guides_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend boxes [list [$guide getLayer] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set guides_before [$net getName] $boxes
+}
 set cells_before [cell_states]
 set pins_before [net_pins]
 
@@ -86,6 +102,29 @@ lap start_incremental
 # sign-off), so the design rules are repaired first, on the extracted parasitics of the nets left alone.
 tee -variable design_repair {repair_design -verbose}
 set design_repair_lines [regexp -all -inline -line {^\[INFO RSZ-00(?:3[4-9]|4\d)\].*$} $design_repair]
+# The sign-off finds no fanout miss on the routed block, since it does not count antenna diodes as fanout,
+# but repair_design counts each diode as a load and finds 62. The buffers that it adds for them are sized
+# with no wire on their new nets: in trial T7 fanout47362, a buf_1, drove 0.35 pF at 2.2 ns after the
+# route, the worst path (-3.265 ns). The ECO's own fanout buffers are taken out again at once (T9).
+set fanout_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^fanout\d+$} [$inst getName]] && ![dict exists $cells_before [$inst getName]]} {
+    lappend fanout_buffers [$inst getName]
+  }
+}
+if {[llength $fanout_buffers]} {
+  remove_buffers {*}$fanout_buffers
+}
+set fanout_left 0
+foreach name $fanout_buffers {
+  if {[$block findInst $name] ne "NULL"} {
+    incr fanout_left
+  }
+}
+puts "[llength $fanout_buffers] fanout buffers of repair_design taken out, $fanout_left left"
+if {$fanout_left} {
+  error "remove_buffers left $fanout_left of the ECO's fanout buffers"
+}
 lap repair_design
 
 # Setup is repaired by sizing and pin swaps alone. Both moves that rebuild a net's tree from its global
@@ -186,6 +225,99 @@ if {[info exists ::env(ROUTE_WITH_OVERFLOW)]} {
   lappend end_options -allow_congestion
 }
 global_route -end_incremental {*}$end_options
+
+# CHANGED NETS ON THEIR OLD GUIDES
+# The nets that a changed net came from: itself if it existed before, else the nets found through the
+# cells that the ECO added.
+proc origin_nets {net} {
+  global guides_before cells_before
+  set seen [dict create [$net getName] 1]
+  set queue [list $net]
+  set origins {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $guides_before [$current getName]]} {
+      lappend origins [$current getName]
+      continue
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $cells_before [$inst getName]]} continue
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next isSpecial] || [dict exists $seen [$next getName]]} continue
+        dict set seen [$next getName] 1
+        lappend queue $next
+      }
+    }
+  }
+  return $origins
+}
+proc net_span {net} {
+  set xs {}; set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} continue
+    lappend xs $x; lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend xs [$box xMin]; lappend ys [$box yMin]
+      }
+    }
+  }
+  if {![llength $xs]} { return 0 }
+  set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+proc guide_span {net} {
+  set xl {}; set yl {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend xl [$box xMin] [$box xMax]; lappend yl [$box yMin] [$box yMax]
+  }
+  if {![llength $xl]} { return 0 }
+  set xl [lsort -integer $xl]; set yl [lsort -integer $yl]
+  return [expr {[lindex $xl end] - [lindex $xl 0] + [lindex $yl end] - [lindex $yl 0]}]
+}
+proc restore_guides {nets} {
+  global guides_before
+  set restored 0
+  set detoured 0
+  set orphan 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach net $nets {
+    if {[guide_span $net] > [net_span $net] + 100 * $dbu} {
+      incr detoured
+    }
+    set origins [origin_nets $net]
+    if {![llength $origins]} {
+      incr orphan
+      puts "no origin net for [$net getName], its incremental guides kept"
+      continue
+    }
+    # The incremental route's own guides stay beside the old ones: with the old guides alone (T7), two nets
+    # whose new buffers lay outside them were bridged across a calendar on Metal4 (36 shorts).
+    set made [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      dict set made [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]] 1
+    }
+    foreach origin $origins {
+      foreach entry [dict get $guides_before $origin] {
+        if {[dict exists $made $entry]} continue
+        dict set made $entry 1
+        lassign $entry layer via x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+    }
+    incr restored
+  }
+  puts "old guides added on $restored nets; incremental guides detoured on $detoured (span over 100 um beyond the pins); $orphan without origin"
+  return [list $restored $detoured $orphan]
+}
+set restore_stats [restore_guides $changed]
 
 # A changed net without guides would be left unrouted by the detailed router.
 set unguided 0
@@ -354,6 +486,7 @@ while {$round < $rounds && [check_antennas -report_file $build/reports/eco_anten
     }
   }
   global_route -end_incremental {*}$end_options
+  restore_guides [lsort -unique $repaired]
   puts "antenna round $round: [llength $pins] diodes on [llength [lsort -unique $repaired]] nets"
   filler_placement $fill
   check_placement -verbose
@@ -426,6 +559,7 @@ puts $out "cells_resized $resized"
 puts $out "cells_moved $moved"
 puts $out "cells_removed $removed"
 puts $out "nets_rerouted [llength $changed]"
+puts $out "guides_restored_detoured_orphan $restore_stats"
 puts $out "clock_trunk_nets_rerouted $port_trunks"
 puts $out "pin_access_retries $access_retries"
 puts $out "pin_access_nets_rerouted $access_nets"

@@ -257,6 +257,42 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets
      - release 1.0; SIGNOFF OPEN; port skew 0.430 ns, clock skew 0.814 ns; 9 slew and 9 capacitance misses
+   * - R10
+     - 65c660c, clean checkout, empty build folder, not resumed, run once through
+     - ``make signoff``, then ``make release-check``
+     - -1.427 (sign-off, slow)
+     - -81.6 (sign-off, slow)
+     - -0.012 slow, -0.069 fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - release 1.0; SIGNOFF OPEN; byte for byte R9; 66 nets on detoured guides, 13 round the column's east edge
+   * - T7
+     - T3 with each changed net on the guides of the nets it came from, on R9's routed database (R10's), 3 threads
+     - ECO to its extraction
+     - -0.439 on its estimates after the repair, -3.265 after its reroute (slow)
+     - -395.3 after its reroute
+     - +0.160 slow, +0.047 fast after its reroute
+     - 29 changed nets had detoured incremental guides, replaced
+     - 100 shorts on 2 nets (a calendar crossed on Metal4), 0 antenna nets
+     - worst path through the ECO's own fanout buffers (a buf_1 on 0.35 pF)
+   * - T8
+     - T7 with the incremental guides kept beside the old ones
+     - stopped before its detailed route, for memory beside R10's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no figures
+   * - T9
+     - T8 without the fanout buffers of the ECO's ``repair_design``, 3 threads
+     - ECO to its extraction
+     - -0.439 on its estimates after the repair, -0.630 after its reroute (slow)
+     - -10.5 after its reroute
+     - +0.160 slow, +0.046 fast after its reroute
+     - 8 changed nets had detoured incremental guides
+     - 0 router violations, 0 antenna nets after 1 antenna round
+     - the first ECO that leaves the routed block better than it found it
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -291,7 +327,11 @@ Records:
 - *R9: the release run, with trials T3 to T6*, the release run of 1.0, the
   ECO stage on R7's routed database, with and without its moves across the
   column's edge and its layer adjustments, and a second repair round by sizing.
+- *R10: the release run, uninterrupted; route detours; trials T7 to T9*, the
+  release run of 1.0 in one piece, the nets that the global route sends round
+  the calendar column, and the ECO on the guides of the nets it changes.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
-- The layout picture of the README shows the final database of R9, drawn by
+- The layout picture of the README shows the final database of R10 (byte for
+  byte R9's), drawn by
   the layout picture scripts (``make picture``).

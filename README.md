@@ -9,20 +9,19 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-The design is **not signed off**. Release 1.0 is commit 65c660c, built by run
-R9: `make signoff` from a clean checkout with an empty build folder, at 12
-threads. Its flow ran once to the GDS and the hand-off views, not resumed. Its
-sign-off was stopped by the kernel's out-of-memory killer and run again by hand
-with the same command on the same database (runs/, R9). The sign-off ends SIGNOFF OPEN: 27 groups pass, and
-slack and electrical fail on their pending rows. Setup misses by 1.427 ns at
-slow, hold by 0.012 ns at slow and 0.069 ns at fast, and 9 SRAM pins break a
-slew limit and 9 a capacitance limit. The release bars (`--release`) fail on
-the same two groups. Every own check passes. Every figure below is R9's
-unless its row names another run.
+The design is **not signed off**. Release 1.0 is commit 65c660c (tag `v1.0`),
+built by run R10: `make signoff` from a clean checkout with an empty build
+folder, at 12 threads, run once through to its own checks, not resumed
+(runs/, R10). The sign-off ends SIGNOFF OPEN: 27 groups pass, and slack and
+electrical fail on their pending rows. Setup misses by 1.427 ns at slow, hold
+by 0.012 ns at slow and 0.069 ns at fast, and 9 SRAM pins break a slew limit
+and 9 a capacitance limit. The release bars (`--release`) fail on the same
+two groups. Every own check passes. Every figure below is R10's unless its
+row names another run; R10 repeats R9 and R7 byte for byte.
 
-![dornie_tmx final layout of run R9](runs/layout_final.png)
+![dornie_tmx final layout of run R10](runs/layout_final.png)
 
-The picture shows R9's final database (grey: cells; blue outlines: the eight
+The picture shows R10's final database, byte for byte R9's (grey: cells; blue outlines: the eight
 calendars in four facing pairs in the east column and the two history banks on
 the south edge; pink and blue stripes: TopMetal1 straps; red marks: the ten
 TopMetal2 supply taps). It is drawn by the layout picture scripts (`make
@@ -32,54 +31,54 @@ picture`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | R9 sign-off, `bench` |
-| bench runs | all pass | 12 of 12 | R9 sign-off, `bench` |
-| coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | R9 sign-off, `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | R9 sign-off, `mutants` |
-| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | R9 synthesis and sign-off |
-| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R9 sign-off |
+| throughput, `+test=workload` | 2000 triggers per 1000 cycles | 2000 | R10 sign-off, `bench` |
+| bench runs | all pass | 12 of 12 | R10 sign-off, `bench` |
+| coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | R10 sign-off, `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | R10 sign-off, `mutants` |
+| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | R10 synthesis and sign-off |
+| die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R10 sign-off |
 | utilization at floorplan | 52% | 51.8% | P11 |
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
-| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R9, `cts_timing.txt` |
-| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R9, `cts_branches_balanced.txt` |
-| global route overflow | none | 0, and no congested cell after the repair's incremental route | R9 |
-| repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R9, `groute_repair.txt`, `groute_timing.txt` |
-| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R9 |
-| routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R9, `final_timing.txt` |
-| ECO stage | | out of `make signoff` (`ECO_STAGE=0`): on R7's routed database, the same as R9's, its repair reached -0.439 ns on its estimates and its reroute then read -13.725 ns (T3), -14.192 ns without its moves across the column's edge (T5) and -11.070 ns with its incremental route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again are sent round the calendars | trials T3, T5 and T6 |
-| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R9 sign-off |
-| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R9, same run |
-| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R9, same run |
-| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R9, `make ir-report` |
-| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 72.1% of the allowed density, a Metal4 VDD segment at (1956.9, 38.5 um) beside the south tap at x 1954.7; Metal5 45.0%, TopMetal1 53.5% | R9, `make em-check` |
-| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains (longest 797 flops); reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R9, `make scan-sim reset-sim bist-sim` |
-| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R9, `make check-trunk` |
-| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.85 to 4.03 ns at slow (mean 3.41), 1.22 to 1.78 ns at fast; port registers at most 0.431 ns from the mean at slow, 0.306 at fast | R9, `make clock-report` |
-| utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R9, `make clock-report` |
-| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R9, `make pin-order-check check-floorplan` |
-| hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R9, `make handoff-check` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R9, the sign-off of `make signoff` run again by hand |
-| release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 28 groups pass, `record` among them against the runs/signoff.csv of 65c660c; slack and electrical fail, as open items do under the release bars | R9's database, `make release-check` |
+| after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R10, `cts_timing.txt` |
+| `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R10, `cts_branches_balanced.txt` |
+| global route overflow | none | 0, and no congested cell after the repair's incremental route | R10 |
+| repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R10, `groute_repair.txt`, `groute_timing.txt` |
+| detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R10 |
+| routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R10, `final_timing.txt` |
+| ECO stage | | out of `make signoff` (`ECO_STAGE=0`). On the routed database of R7, R9 and R10 its repair reaches -0.439 ns on its estimates; with the incremental route's own guides its reroute read -13.725 ns (T3), -14.192 without its moves across the column's edge (T5) and -11.070 with the route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again were sent round the calendars; on the guides of the nets they came from, -3.265 ns (T7, through its own fanout buffers); with those buffers taken out, -0.630 ns, hold met and 0 router violations (T9), now the stage's script | trials T3 and T5 to T9 |
+| routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R10 sign-off |
+| electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R10, same run |
+| clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R10, same run |
+| static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R10, `make ir-report` |
+| supply current density | under 60% of the LEF DC limit at 1.25 times peak | worst 72.1% of the allowed density, a Metal4 VDD segment at (1956.9, 38.5 um) beside the south tap at x 1954.7; Metal5 45.0%, TopMetal1 53.5% | R10, `make em-check` |
+| scan shift, reset, BIST on the final netlist | pass | 18 of 18 chains (longest 797 flops); reset-x pass on RTL and netlist; BIST pass, and the planted stuck cell in calendar 5 caught (fail mask 0000100000) | R10, `make scan-sim reset-sim bist-sim` |
+| clock trunks, root through second level | at least twice minimum width | 9 of 9 trunk nets pass | R10, `make check-trunk` |
+| clock arrivals, final database, no derates | measured per branch | registers and SRAMs 2.85 to 4.03 ns at slow (mean 3.41), 1.22 to 1.78 ns at fast; port registers at most 0.431 ns from the mean at slow, 0.306 at fast | R10, `make clock-report` |
+| utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R10, `make clock-report` |
+| pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R10, `make pin-order-check check-floorplan` |
+| hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R10, `make handoff-check` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R10, the sign-off inside `make signoff` |
+| release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 28 groups pass, `record` among them against the runs/signoff.csv of 65c660c; slack and electrical fail, as open items do under the release bars | R10's database, `make release-check` |
 
 ## Release 1.0
 
-Release 1.0 is commit 65c660c and the database that R9 built from it. It is
-not signed off. R9 is `make signoff` from a clean checkout of 65c660c with an
-empty build folder, at 12 threads, not resumed (runs/, R9). Its flow ran
-through once, to the GDS and the hand-off views. `make release-check` ran the
-release bars on its database beside the sign-off. The sign-off itself, with
-`--record`, was stopped after its LVS by the kernel's out-of-memory killer,
-with the release bars' run and a trial holding memory beside it. It was
-started again by hand with the same command on the same database, and `make
-em-check ir-report`, which read its folder, ran after it. Every other own
-check ran in `make signoff`. The hand-off views, the pin order, the IR and
-current density reports and the BIST simulation on the final netlist all come
-from R9, and doc/integration.rst gives their figures.
+Release 1.0 is commit 65c660c (tag `v1.0`) and the database that R10 built
+from it. It is not signed off. R10 is `make signoff` from a clean checkout of
+65c660c with an empty build folder, at 12 threads, not resumed (runs/, R10).
+It ran through in one piece in 2 hours 38 minutes: the flow to the GDS and
+the hand-off views, the sign-off with `--record`, and every own check, with
+exit status 0. `make release-check` then ran the release bars on its
+database. The hand-off views, the pin order, the IR and current density
+reports and the BIST simulation on the final netlist all come from R10, and
+doc/integration.rst gives their figures.
 
-R9 runs the same flow as R7 (commit 9983fc1), which was resumed once at its
-global route. The flow repeats exactly at a fixed thread count: R9's
-synthesis, placement, tree, global route, detailed route, final database and
-GDS are byte for byte R7's, so R7's figures are R9's.
+The flow repeats exactly at a fixed thread count: R10's synthesis, placement,
+tree, global route, detailed route, final database, GDS and hand-off views
+are byte for byte those of R9 (the first release run, whose sign-off was run
+again by hand after an out-of-memory kill) and of R7 (commit 9983fc1, the
+same flow), but for the date line of each SPEF. Run the release bars after
+the sign-off, not beside it: two sign-offs side by side with a trial ran this
+47 GB machine out of memory in R9.
 
 Closed:
 
@@ -101,12 +100,18 @@ Open, each with its row in signoff/pending:
   -0.069 ns at fast (17 endpoints). Four attempts have missed setup: the balanced tree (R4, -1.554), the
   ECO on extracted parasitics (R4, and again T3, T5 and T6, whose reroutes
   detoured the changed nets, -13.7, -14.2 and -11.1 ns), the repair on the global route at the sign-off's
-  capacitance factors (R7 and R9, -1.427, the best), and a second repair round
+  capacitance factors (R7, R9 and R10, -1.427, the best), and a second repair round
   after the legalization (T2 stopped congested; T4, by sizing only, reached
-  -1.304 ns at the global route against R9's -1.706, and was not routed).
+  -1.304 ns at the global route against R10's -1.706, and was not routed).
+  The ECO stage now routes its changed nets on their old guides as well and
+  drops its own fanout buffers: on R10's routed database (T9) it read -0.630
+  ns of setup and met hold in the flow's extraction, but it is not yet in
+  `make signoff`.
 - Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
   slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
-  and it is out of the run.
+  and it is out of the run. The worst, calendar 5's `A_BIST_MEN`, is one of 13
+  nets that the global route sends round the calendar column by the die's east
+  edge, since the mouth of channel 2 is full (493 nets cross it; runs/, R10).
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
   its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
   the floorplan has not been built. The sign-off's clock checks pass.
@@ -150,7 +155,7 @@ that a rebuild gives the same database.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
 | `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks (the ECO stage runs only with `ECO_STAGE=1`) |
-| `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing and can run beside that sign-off |
+| `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing; run it after that sign-off, since two side by side need more memory than 47 GB leaves with anything else running |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
 | `make bench-depths` | the workload at `STAGE_DEPTH` 1, 2 and 3 |
