@@ -179,14 +179,14 @@ $(B)/9_route.odb: $(B)/route.key
 
 # ECO ON THE ROUTED BLOCK
 # The last slew, capacitance, setup and hold misses are repaired on extracted parasitics, and only the
-# changed nets are routed again. The stage runs only with ECO_STAGE=1, and otherwise the routed database
-# passes on unchanged. Its incremental route used to detour the changed nets round the calendars (R4, and
-# trials T3 to T6 on R7's routed database: setup -11 to -14 ns after the reroute, against -1.43 before).
-# It now routes each changed net on the guides of the nets it came from as well, and takes out the fanout
-# buffers of its own repair_design: trial T9 on R10's routed database read -0.630 ns of setup and met
-# hold in the flow's extraction after its reroute. It stays out of make signoff until a whole run has
-# been signed off with it.
-ECO_STAGE ?= 0
+# changed nets are routed again. ECO_STAGE=0 passes the routed database on unchanged, as release 1.0 did.
+# The incremental route used to detour the changed nets round the calendars (R4, and trials T3 to T6 on
+# R7's routed database: setup -11 to -14 ns after the reroute, against -1.43 before). The stage now routes
+# each changed net on the guides of the nets it came from as well, and takes out the fanout buffers of its
+# own repair_design. On R10's routed database (T10, make signoff resumed at this stage, 12 threads) the
+# sign-off then read setup -0.630 ns against -1.427, hold met at every corner, 8 design-rule misses
+# against 18, and passed DRC, LVS, antennas and routing.
+ECO_STAGE ?= 1
 .PHONY: eco
 eco: $(B)/9_2_eco.odb
 

@@ -562,10 +562,12 @@ State and open items
 ====================
 
 The figures above come from R10, with the views written by ``make handoff`` on
-its routed block. The final database has no ECO, because ``make signoff``
-leaves the ECO stage out. At release 1.0 that stage's incremental route on the
-routed block detoured the nets that it changed, and cost more setup than its
-repair gained.
+its routed block. The release database has no ECO: at release 1.0 ``make
+signoff`` left the ECO stage out, since its incremental route on the routed
+block detoured the nets that it changed and cost more setup than its repair
+gained. The stage has been mended since and runs in ``make signoff`` after the
+release; on R10's database it leaves setup at -0.630 ns and meets hold (T10,
+not a release).
 
 R10's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
 signed off. Slack and electrical are open on their pending rows. DRC, LVS,

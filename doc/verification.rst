@@ -708,8 +708,9 @@ Not run
   alone. Its crossing search leaves out ``scan_shift``.
 - ``make bench-depths`` is neither in ``make signoff`` nor in CI, and runs only
   when started by hand (last on commit 6f0b3aa, section Throughput).
-- No sign-off and none of our own checks is recorded on the ECO stage's
-  database.
+- The sign-off and our own checks have run on the ECO stage's database only
+  in T10, a build resumed at that stage from R10's (runs/, R10), not from a
+  clean checkout.
 - ``make bist-sim`` runs on a netlist only. On the RTL, BIST is run by the
   bench's ``+test=mbist``, which cannot plant a fault.
 - The coverage exclusions at ``STAGE_DEPTH`` 2 and 3 are reached only by ``make

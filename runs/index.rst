@@ -293,6 +293,24 @@ compares placements with each other only.
      - 8 changed nets had detoured incremental guides
      - 0 router violations, 0 antenna nets after 1 antenna round
      - the first ECO that leaves the routed block better than it found it
+   * - T10
+     - R10's build resumed at the ECO stage with T9's script, 12 threads
+     - ``make signoff ECO_STAGE=1 SIGNOFF_FLAGS=``
+     - -0.630 (sign-off, slow)
+     - -10.5 (sign-off, slow)
+     - +0.034, met at every corner (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - SIGNOFF FAIL on ``record`` only (setup differs from runs/signoff.csv); 1 slew and 7 capacitance misses; own checks pass
+   * - T11
+     - a second ECO round on T10's ECO database, 3 threads
+     - ECO to its extraction
+     - -0.614 after its reroute (slow)
+     - -7.3 after its reroute
+     - +0.160 slow, +0.049 fast after its reroute
+     - no detoured guides
+     - 0 router violations, 0 antenna nets
+     - gains 0.016 ns; not in the flow
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -327,9 +345,10 @@ Records:
 - *R9: the release run, with trials T3 to T6*, the release run of 1.0, the
   ECO stage on R7's routed database, with and without its moves across the
   column's edge and its layer adjustments, and a second repair round by sizing.
-- *R10: the release run, uninterrupted; route detours; trials T7 to T9*, the
-  release run of 1.0 in one piece, the nets that the global route sends round
-  the calendar column, and the ECO on the guides of the nets it changes.
+- *R10: the release run, uninterrupted; route detours; the ECO, T7 to T11*,
+  the release run of 1.0 in one piece, the nets that the global route sends
+  round the calendar column, the ECO on the guides of the nets it changes, and
+  the sign-off with it (T10).
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R10 (byte for

@@ -1,6 +1,6 @@
-===================================================================
-R10: the release run, uninterrupted; route detours; trials T7 to T9
-===================================================================
+======================================================================
+R10: the release run, uninterrupted; route detours; the ECO, T7 to T11
+======================================================================
 
 R10 is the release run of 1.0: ``make signoff`` from a clean clone of commit
 65c660c (tag ``v1.0``) with an empty build folder, at 12 threads, not
@@ -244,4 +244,70 @@ slew::
 The repair had expected -0.439 ns at worst on its estimates. T9's ECO is the first to leave the
 routed block better than it found it: 0.8 ns of setup, every hold miss and
 8 of the 9 slew misses in the flow's view.
+
+T10: the sign-off with the ECO stage
+====================================
+
+T10 is ``make signoff ECO_STAGE=1 SIGNOFF_FLAGS=`` in a copy of R10's build
+folder, with T9's ECO script, at 12 threads: it resumed at the ECO stage
+(1,192 s; the same figures as T9 at 3 threads), then ran the final stage,
+the GDS, the views, the whole sign-off without ``--record`` (05:03 to
+05:58, DRC 2,968 s) and every own check. It is not a run from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R10
+     - T10
+   * - setup, slow, ``func`` and ``mbist``
+     - -1.427 ns, 344 endpoints (TNS -81.6)
+     - -0.630 ns, 84 endpoints (TNS -10.5), ``u_mbist.g_check[6].read_word[52]``
+       to ``u_mbist.fail_mask[6]``
+   * - hold, worst of every mode and corner
+     - -0.069 ns at fast (17 endpoints), -0.012 ns at slow
+     - +0.034 ns, met everywhere
+   * - slew / capacitance misses at slow
+     - 9 / 9 (``A_BIST_MEN`` 1.502 ns; ``A_DOUT[21]`` 90.7 fF)
+     - 1 / 7 (calendar 5's ``A_BIST_MEN`` 0.858 ns against 0.595; history bank
+       0's ``A_DOUT[30]`` 79.8 fF and calendar 6's ``A_DOUT[11]`` 75.3 fF
+       against 64)
+   * - DRC, LVS, antennas, routing, IR, clocks
+     - pass
+     - pass
+   * - power; IR VDD / VSS; worst current density
+     - 182.6 mW; 9.89 / 9.58 mV; 72.1%
+     - 182.7 mW; 9.90 / 9.59 mV; 72.2% (the same Metal4 segment)
+   * - port registers from the mean, slow / fast
+     - 0.431 / 0.306 ns
+     - 0.453 / 0.320 ns
+
+The verdict is SIGNOFF FAIL, 27 groups passing, slack and electrical open on
+their pending rows, and ``record`` failing, since the run compared its setup
+slack with the committed runs/signoff.csv, which holds R10's -1.4266 ns::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail setup_slack_ns: -0.63031, recorded as -1.4266 (within 0.14)
+    SIGNOFF FAIL dornie_tmx (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed on T10's database: scan shift 18 of 18 chains,
+four-state reset on RTL and netlist, BIST with the planted fault caught (fail
+mask 0000100000), 9 of 9 trunk nets, floorplan 46 of 46 and the hand-off
+check. ``make signoff`` runs the ECO stage from the commit after this record
+on; a run from a clean checkout with it has not been made.
+
+Trial T11: a second ECO round
+=============================
+
+T11 ran the ECO script again (3 threads) on T10's ECO database. Its
+``repair_design`` found 1 slew, 7 capacitance and 64 fanout misses and kept
+one buffer once its fanout buffers were out; the setup repair resized 41
+cells and swapped pins on 166; hold took 7 buffers. 426 nets were routed
+again, none on detoured guides, with 0 violations and no antenna round. The
+extraction after it read setup -0.614 ns (TNS -7.3) against -0.630 (TNS
+-10.5) before, hold +0.160 / +0.049 ns. A second round gains 0.016 ns and is
+not in the flow. The compare paths of the BIST into ``u_mbist.fail_mask``
+and the SRAM output pins' capacitance need a change at their cause, not
+another round.
 

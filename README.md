@@ -45,7 +45,8 @@ picture`).
 | repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R10, `groute_repair.txt`, `groute_timing.txt` |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R10 |
 | routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R10, `final_timing.txt` |
-| ECO stage | | out of `make signoff` (`ECO_STAGE=0`). On the routed database of R7, R9 and R10 its repair reaches -0.439 ns on its estimates; with the incremental route's own guides its reroute read -13.725 ns (T3), -14.192 without its moves across the column's edge (T5) and -11.070 with the route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again were sent round the calendars; on the guides of the nets they came from, -3.265 ns (T7, through its own fanout buffers); with those buffers taken out, -0.630 ns, hold met and 0 router violations (T9), now the stage's script | trials T3 and T5 to T9 |
+| ECO stage | | left out of R10's `make signoff` (release 1.0, `ECO_STAGE=0`). On the routed database of R7, R9 and R10 its repair reaches -0.439 ns on its estimates; with the incremental route's own guides its reroute read -13.725 ns (T3), -14.192 without its moves across the column's edge (T5) and -11.070 with the route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again were sent round the calendars; on the guides of the nets they came from, -3.265 ns (T7, through its own fanout buffers); with those buffers taken out, -0.630 ns, hold met and 0 router violations (T9) | trials T3 and T5 to T9 |
+| sign-off with the ECO stage | setup and hold met; Liberty's limits | setup -0.630 ns at slow (`func`, `mbist`, 84 endpoints, TNS -10.5, calendar 6's BIST compare into `u_mbist.fail_mask[6]`); hold met at every corner (+0.034 ns); 1 slew miss (calendar 5's `A_BIST_MEN`, 0.858 ns) and 7 capacitance misses (SRAM `A_DOUT` pins, up to 79.8 fF); DRC, LVS, antennas, routing and every own check pass; `record` fails, since the run did not write runs/signoff.csv and its setup differs from R10's | T10: R10's build resumed at the ECO stage, 12 threads, `make signoff ECO_STAGE=1 SIGNOFF_FLAGS=` |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R10 sign-off |
 | electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R10, same run |
 | clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R10, same run |
@@ -104,14 +105,19 @@ Open, each with its row in signoff/pending:
   after the legalization (T2 stopped congested; T4, by sizing only, reached
   -1.304 ns at the global route against R10's -1.706, and was not routed).
   The ECO stage now routes its changed nets on their old guides as well and
-  drops its own fanout buffers: on R10's routed database (T9) it read -0.630
-  ns of setup and met hold in the flow's extraction, but it is not yet in
-  `make signoff`.
+  drops its own fanout buffers, and `make signoff` runs it after this release.
+  On R10's routed database (T10) the sign-off then reads setup -0.630 ns (84
+  endpoints, the worst through calendar 6's BIST compare) and hold met at
+  every corner; a second ECO round on that (T11) gained 0.016 ns only. No
+  run from a clean checkout has been made with the stage yet.
 - Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
   slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
   and it is out of the run. The worst, calendar 5's `A_BIST_MEN`, is one of 13
   nets that the global route sends round the calendar column by the die's east
   edge, since the mouth of channel 2 is full (493 nets cross it; runs/, R10).
+  With the ECO stage (T10) 1 slew miss (that pin, 0.858 ns against 0.595) and 7
+  capacitance misses on SRAM `A_DOUT` pins remain, which the ECO did not
+  clear.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
   its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
   the floorplan has not been built. The sign-off's clock checks pass.
@@ -154,7 +160,7 @@ that a rebuild gives the same database.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks (the ECO stage runs only with `ECO_STAGE=1`) |
+| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks; the ECO stage runs unless `ECO_STAGE=0`, which builds release 1.0's database |
 | `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing; run it after that sign-off, since two side by side need more memory than 47 GB leaves with anything else running |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
