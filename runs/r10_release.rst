@@ -87,7 +87,18 @@ All ran inside ``make signoff`` and passed, with R9's figures:
 - clock trunks: 9 of 9 nets at twice the minimum width;
 - clock report: ``clk`` registers and SRAMs 2.852 to 4.028 ns at slow (mean
   3.411), utilization 65.48% with macros, 56.25% without;
-- pin order unchanged, floorplan 46 of 46, hand-off check pass;
+- pin order unchanged, floorplan 46 of 46;
+- hand-off check (``make handoff-check``): a first OpenROAD session loaded
+  the final netlist (``dornie_tmx.v``) with its slow SPEF, the kit's and the
+  SRAM's LEFs and slow Liberty, and the ``func`` SDC; a second loaded the
+  kit's LEFs, the block's LEF (``dornie_tmx.lef``, 1,136 pins), its slow
+  Liberty (``dornie_tmx_slow.lib``), the kit's slow Liberty, a top written
+  from the netlist's port declarations and the same SDC. They report, in that
+  order::
+
+      result: pass (every view read without a warning, every instance linked, check_setup clean)
+      result: pass (the top linked to the model, the abstract, the model and the netlist agree on every pin, check_setup clean, every pin reached)
+
 - current density: worst 72.1% of the allowed density, the Metal4 VDD
   segment from (1956.94, 38.54) to (1958.14, 55.56) um beside the south tap
   at x 1954.7; IR: VDD 9.89 mV (0.82%) at (1800.0, 861.8) um, VSS 9.58 mV
