@@ -95,8 +95,9 @@ Closed:
 Open, each with its row in signoff/pending:
 
 - Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow, on
-  `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` drives
-  0.29 pF after the legalization that follows the global-route repair; 344
+  `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` at the
+  east end of channel 2 drives 0.29 pF on a net that the global route sent
+  round by the die's east edge and channel 1 to the channel's mouth; 344
   endpoints. Hold -0.012 ns at slow (from `scan_in_17` into chain 17) and
   -0.069 ns at fast (17 endpoints). Four attempts have missed setup: the balanced tree (R4, -1.554), the
   ECO on extracted parasitics (R4, and again T3, T5 and T6, whose reroutes
@@ -112,7 +113,7 @@ Open, each with its row in signoff/pending:
   run from a clean checkout has been made with the stage yet.
 - Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
   slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
-  and it is out of the run. The worst, calendar 5's `A_BIST_MEN`, is one of 13
+  and release 1.0's run left it out. The worst, calendar 5's `A_BIST_MEN`, is one of 13
   nets that the global route sends round the calendar column by the die's east
   edge, since the mouth of channel 2 is full (493 nets cross it; runs/, R10).
   With the ECO stage (T10) 1 slew miss (that pin, 0.858 ns against 0.595) and 7
@@ -120,7 +121,10 @@ Open, each with its row in signoff/pending:
   clear.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
   its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
-  the floorplan has not been built. The sign-off's clock checks pass.
+  the floorplan has not been built. The sign-off's clock checks pass. Four
+  clock nets, among them the first nets of output 4's `release_clk` and
+  `fire_clk` trees, are routed round the column by its east edge (runs/,
+  R10).
 
 ## Size
 
