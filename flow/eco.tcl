@@ -100,7 +100,14 @@ lap start_incremental
 # ELECTRICAL REPAIR
 # Nothing repaired slew, capacitance or fanout after the route (R3: 169 slew and 86 capacitance misses at
 # sign-off), so the design rules are repaired first, on the extracted parasitics of the nets left alone.
-tee -variable design_repair {repair_design -verbose}
+# The repair times the nets that it makes with no wire (EST-0027), so a buffer that it puts on a long wire
+# comes out as a buf_1: in T10 calendar 5's A_BIST_MEN was driven by one over 350 um (0.858 ns against the
+# SRAM's 0.595). Margins do not mend that: with 20% (trial T13) the repair made more such buffers (history
+# bank 0's A_DIN[11] at 0.94 ns), more changed nets crossed the mouth of channel 2, and setup fell to
+# -1.272 ns. So the margin stays at 0 (ECO_DESIGN_MARGIN for a trial), and each buffer of the repair is
+# sized up below.
+set design_margin [expr {[info exists ::env(ECO_DESIGN_MARGIN)] ? $::env(ECO_DESIGN_MARGIN) : 0}]
+tee -variable design_repair [list repair_design -verbose -slew_margin $design_margin -cap_margin $design_margin]
 set design_repair_lines [regexp -all -inline -line {^\[INFO RSZ-00(?:3[4-9]|4\d)\].*$} $design_repair]
 # The sign-off finds no fanout miss on the routed block, since it does not count antenna diodes as fanout,
 # but repair_design counts each diode as a load and finds 62. The buffers that it adds for them are sized
@@ -125,17 +132,34 @@ puts "[llength $fanout_buffers] fanout buffers of repair_design taken out, $fano
 if {$fanout_left} {
   error "remove_buffers left $fanout_left of the ECO's fanout buffers"
 }
+# Every buffer that the repair kept is made a buf_4 at least, since its wire was not timed.
+set design_buffers_sized 0
+set size_design_buffers [expr {[info exists ::env(ECO_SIZE_DESIGN_BUFFERS)] ? $::env(ECO_SIZE_DESIGN_BUFFERS) : 1}]
+foreach inst [expr {$size_design_buffers ? [$block getInsts] : {}}] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr design_buffers_sized
+  }
+}
+puts "buffers of repair_design made buf_4: $design_buffers_sized"
 lap repair_design
 
 # Setup is repaired by sizing and pin swaps alone. Both moves that rebuild a net's tree from its global
 # route failed on this routed block: rebuffering stopped with RSZ-0074 on a net whose guides miss one of
-# its pins, and buffer removal crashed in the resizer (signal 11 in stitchTrees).
+# its pins, and buffer removal crashed in the resizer (signal 11 in stitchTrees). Allowed again in trial
+# T12 (ECO_SETUP_BUFFERING=1), rebuffering inserted no buffer: every attempt ended in RSZ-0075
+# (makeBufferedNet failed), and the repair reached the same -0.439 ns on its estimates as by sizing.
 # ECO_SETUP_REPAIR_TNS and ECO_HOLD_MARGIN bound the repair for a trial on a database whose timing is far
 # off. The hold repair takes every failing endpoint in one pass, whatever -max_iterations or
 # -max_buffer_percent say, so only a lower margin shortens it.
 set repair_tns [expr {[info exists ::env(ECO_SETUP_REPAIR_TNS)] ? $::env(ECO_SETUP_REPAIR_TNS) : 100}]
-repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-  -verbose
+set setup_buffering [expr {[info exists ::env(ECO_SETUP_BUFFERING)] ? $::env(ECO_SETUP_BUFFERING) : 0}]
+set setup_options [list -setup -setup_margin 0.0 -repair_tns $repair_tns -skip_buffer_removal -skip_gate_cloning -verbose]
+if {!$setup_buffering} {
+  lappend setup_options -skip_buffering
+}
+repair_timing {*}$setup_options
 lap repair_setup
 
 # Hold is repaired with 50 ps to spare, since the changed nets are timed on estimates and sign-off's
@@ -144,6 +168,95 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 repair_timing -hold -hold_margin $hold_margin -verbose
 lap repair_hold
 lappend slacks {*}[corner_slacks estimated_after_repair]
+
+# WEAK DRIVERS ON LONG WIRES
+# Sizing cannot speed up a gate that has no stronger twin (nand3b_1, o21ai_1) or that stands at the near
+# end of a long wire while the repair's wire buffer stands at the far end: in T10 the worst path (-0.630
+# ns, calendar 6's BIST compare) ran through a nand3b_1 at the mouth of channel 3 that drove 224 um of wire
+# to a buf_8 inside the channel (78 fF, slew 1.1 ns, 0.93 ns of delay), and an o21ai_1 that drove 71 fF.
+# The resizer's own rebuffering fails on this routed block (RSZ-0075, trial T12). So on every path that
+# comes near missing setup after the repair, a driver whose output slew is over ECO_ISOLATE_SLEW ns and whose
+# net has more than ECO_ISOLATE_WIRE_PF of wire gets a buf_4 beside it, which then drives the wire.
+# The repair times the nets that it changed with no wire (EST-0027), so its estimate runs ahead of the
+# extraction (T10: -0.439 ns estimated, -0.630 extracted, 7 failing endpoints against 84); paths within
+# ECO_ISOLATE_SLACK ns of failing on the estimate are taken (trial T14 took 9 drivers at 0).
+# The timer keeps a net's extracted parasitics on its driver pin, so the timing of an isolated net is not
+# read until the extraction at the end of this stage; the buffers go in after the hold repair for that
+# reason, and the extraction then checks setup and hold again.
+proc wire_capacitance {net_name} {
+  tee -quiet -variable text [list report_net -digits 5 $net_name]
+  if {![regexp -line {^\s*Wire capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
+    error "report_net gave no wire capacitance for $net_name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+set isolate_slew [expr {[info exists ::env(ECO_ISOLATE_SLEW)] ? $::env(ECO_ISOLATE_SLEW) : 0.5}]
+set isolate_wire [expr {[info exists ::env(ECO_ISOLATE_WIRE_PF)] ? $::env(ECO_ISOLATE_WIRE_PF) : 0.03}]
+set isolate_slack [expr {[info exists ::env(ECO_ISOLATE_SLACK)] ? $::env(ECO_ISOLATE_SLACK) : 0.3}]
+set isolate_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $isolate_slack -sort_by_slack] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+    set name [get_full_name $pin]
+    if {[dict exists $isolate_drivers $name]} continue
+    if {[get_property $pin slew_max] <= $isolate_slew} continue
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} continue
+    if {[wire_capacitance [get_full_name $net]] <= $isolate_wire} continue
+    dict set isolate_drivers $name [list [get_full_name $net] $inst]
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set isolated 0
+dict for {pin entry} $isolate_drivers {
+  lassign $entry net_name inst
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [list $x $y] \
+    -buffer_name eco_isolate_$isolated -net_name eco_isolate_net_$isolated
+  puts "isolated $pin ($net_name) with a buf_4 at ([format %.1f $x], [format %.1f $y])"
+  incr isolated
+}
+puts "weak drivers isolated on failing paths: $isolated"
+
+# SRAM OUTPUTS
+# An SRAM data output may drive 64 fF (its Liberty view's limit). The repair did not buffer those nets
+# that it judged within the limit on the extraction before the ECO, and the changed loads and their reroute
+# then took seven over it (T10: history bank 0's A_DOUT[30] at 79.8 fF; T13 and T14 with margins: three).
+# Every SRAM output whose net has more than ECO_SRAM_OUTPUT_PF (80% of the limit) gets a buf_4 at the
+# macro's edge beside the pin, so that the pin drives a short stub.
+proc total_capacitance {net_name} {
+  tee -quiet -variable text [list report_net -digits 5 $net_name]
+  if {![regexp -line {^\s*Total capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
+    error "report_net gave no total capacitance for $net_name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+set sram_output_limit [expr {[info exists ::env(ECO_SRAM_OUTPUT_PF)] ? $::env(ECO_SRAM_OUTPUT_PF) : 0.0512}]
+set sram_outputs_buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net_name [[$iterm getNet] getName]
+    if {[total_capacitance $net_name] <= $sram_output_limit} continue
+    set box [$iterm getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax] ? [$outline yMin] - 2000 : [$outline yMax] + 2000) / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [list $x $y] \
+      -buffer_name eco_sram_out_$sram_outputs_buffered -net_name eco_sram_out_net_$sram_outputs_buffered
+    puts "SRAM output [$inst getName]/[[$iterm getMTerm] getName] ($net_name) buffered at ([format %.1f $x], [format %.1f $y])"
+    incr sram_outputs_buffered
+  }
+}
+puts "SRAM outputs buffered: $sram_outputs_buffered"
+lap isolate_drivers
 
 # LEGALIZATION
 # Unchanged cells are locked, so that only new, resized and moved cells are legalized.
@@ -281,6 +394,80 @@ proc guide_span {net} {
   set xl [lsort -integer $xl]; set yl [lsort -integer $yl]
   return [expr {[lindex $xl end] - [lindex $xl 0] + [lindex $yl end] - [lindex $yl 0]}]
 }
+# The guides of a net, as lists of layer, via layer, box and congestion.
+proc guide_entries {net} {
+  set entries {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend entries [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  return $entries
+}
+
+# The half perimeter of a list of guide entries, in database units.
+proc entries_span {entries} {
+  if {![llength $entries]} { return 0 }
+  set xs {}; set ys {}
+  foreach entry $entries {
+    lassign $entry layer via x0 y0 x1 y1
+    lappend xs $x0 $x1; lappend ys $y0 $y1
+  }
+  set xs [lsort -integer $xs]; set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+# The pins of a net, as x y pairs in database units.
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points $x $y
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  return $points
+}
+proc point_near {x y entries reach} {
+  foreach entry $entries {
+    lassign $entry layer via x0 y0 x1 y1
+    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+# Whether every pin of a net lies within reach of one of the given guide boxes.
+proc pins_inside {net entries reach} {
+  foreach {x y} [pin_points $net] {
+    if {![point_near $x $y $entries $reach]} {
+      return 0
+    }
+  }
+  return 1
+}
+# The pins of a net that lie outside every one of the given guide boxes.
+proc pins_outside {net entries} {
+  set outside {}
+  foreach {x y} [pin_points $net] {
+    if {![point_near $x $y $entries 0]} {
+      lappend outside $x $y
+    }
+  }
+  return $outside
+}
+# In T15 the cells that the setup repair had resized were moved up to 20 um by legalization, out of their
+# nets' old guides (a guide cell is 7.2 um), and those nets went round by the die's east edge.
+set old_guide_reach [expr {[info exists ::env(ECO_OLD_GUIDE_REACH_UM)] ? $::env(ECO_OLD_GUIDE_REACH_UM) : 30}]
+set old_guides_only 0
 proc restore_guides {nets} {
   global guides_before
   set restored 0
@@ -297,8 +484,43 @@ proc restore_guides {nets} {
       puts "no origin net for [$net getName], its incremental guides kept"
       continue
     }
-    # The incremental route's own guides stay beside the old ones: with the old guides alone (T7), two nets
-    # whose new buffers lay outside them were bridged across a calendar on Metal4 (36 shorts).
+    # A net whose incremental guides detour, and whose pins all lie inside the old guides of the nets it came
+    # from, is routed on those old guides alone: in T14 a nand4_1 that the repair had resized kept its pins
+    # where they were, and its net went round by the die's east edge and channel 1 on the union (0.47 pF
+    # against 0.08, setup -7.2 ns).
+    set old_entries {}
+    foreach origin $origins {
+      lappend old_entries {*}[dict get $guides_before $origin]
+    }
+    set reach [expr {int($::old_guide_reach * $dbu)}]
+    # Old guides that themselves detour are not taken alone: in T20 the worst net of R10 (a nand2_2 at the
+    # east end of channel 2, routed round by the die's east edge) was given back its detour (0.32 pF).
+    if {[guide_span $net] > [net_span $net] + 100 * $dbu && [pins_inside $net $old_entries $reach]
+        && [entries_span $old_entries] <= [net_span $net] + 100 * $dbu} {
+      # The incremental guides near a pin that lies outside the old ones (a resized cell that legalization
+      # moved) stay as well, so that the router reaches the pin.
+      set near {}
+      foreach {x y} [pins_outside $net $old_entries] {
+        foreach entry [guide_entries $net] {
+          lassign $entry layer via x0 y0 x1 y1
+          if {$x1 >= $x - $reach && $x0 <= $x + $reach && $y1 >= $y - $reach && $y0 <= $y + $reach} {
+            lappend near $entry
+          }
+        }
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach entry [lsort -unique [concat $old_entries $near]] {
+        lassign $entry layer via x0 y0 x1 y1 congested
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+      }
+      incr ::old_guides_only
+      incr restored
+      continue
+    }
+    # Otherwise the incremental route's own guides stay beside the old ones: with the old guides alone (T7),
+    # two nets whose new buffers lay outside them were bridged across a calendar on Metal4 (36 shorts).
     set made [dict create]
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -314,10 +536,48 @@ proc restore_guides {nets} {
     }
     incr restored
   }
-  puts "old guides added on $restored nets; incremental guides detoured on $detoured (span over 100 um beyond the pins); $orphan without origin"
+  puts "old guides added on $restored nets ($::old_guides_only of them on their old guides alone); incremental guides detoured on $detoured (span over 100 um beyond the pins); $orphan without origin"
   return [list $restored $detoured $orphan]
 }
 set restore_stats [restore_guides $changed]
+
+# NETS THAT THE ECO DID NOT CHANGE
+# The incremental global route also moves nets that the ECO did not touch, to make room in full routing
+# cells, and the detailed route then routes them again on their new guides. In T15 two such nets at the
+# mouth of channel 2, each with the same pins as before, went round by the die's east edge (0.61 pF against
+# 0.07; setup -15.7 ns). Every net that the ECO did not change keeps the guides it had.
+proc all_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set guides [$net getName] [guide_entries $net]
+  }
+  return $guides
+}
+# Gives every net outside the given ones back its guides of the reference, and returns how many changed.
+proc give_back_guides {reference nets} {
+  set skip [dict create]
+  foreach net $nets {
+    dict set skip [$net getName] 1
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]] || ![dict exists $reference [$net getName]]} continue
+    set before [dict get $reference [$net getName]]
+    if {[lsort [guide_entries $net]] eq [lsort $before]} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $before {
+      lassign $entry layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    incr count
+  }
+  return $count
+}
+set guides_given_back [give_back_guides $guides_before $changed]
+puts "nets that the ECO did not change, given back their guides: $guides_given_back"
 
 # A changed net without guides would be left unrouted by the detailed router.
 set unguided 0
@@ -447,6 +707,7 @@ while {$round < $rounds && [check_antennas -report_file $build/reports/eco_anten
       dict set placed [$inst getName] $inst
     }
   }
+  set guides_round [all_guides]
   global_route -start_incremental
   set repaired {}
   foreach entry $pins {
@@ -487,6 +748,9 @@ while {$round < $rounds && [check_antennas -report_file $build/reports/eco_anten
   }
   global_route -end_incremental {*}$end_options
   restore_guides [lsort -unique $repaired]
+  set given_back [give_back_guides $guides_round [lsort -unique $repaired]]
+  incr guides_given_back $given_back
+  puts "antenna round [expr {$round}]: nets outside it given back their guides: $given_back"
   puts "antenna round $round: [llength $pins] diodes on [llength [lsort -unique $repaired]] nets"
   filler_placement $fill
   check_placement -verbose
@@ -553,6 +817,13 @@ foreach line $design_repair_lines {
   puts $out "repair_design $line"
 }
 puts $out "setup_repair_tns_percent $repair_tns"
+puts $out "design_margin_percent $design_margin"
+puts $out "setup_buffering $setup_buffering"
+puts $out "drivers_isolated $isolated"
+puts $out "design_buffers_made_buf_4 $design_buffers_sized"
+puts $out "sram_outputs_buffered $sram_outputs_buffered"
+puts $out "nets_on_old_guides_alone $old_guides_only"
+puts $out "unchanged_nets_given_back_guides $guides_given_back"
 puts $out "hold_margin_ns $hold_margin"
 puts $out "cells_added $added"
 puts $out "cells_resized $resized"

@@ -311,6 +311,24 @@ compares placements with each other only.
      - no detoured guides
      - 0 router violations, 0 antenna nets
      - gains 0.016 ns; not in the flow
+   * - T12 to T20
+     - ECO trials on R10's routed database, 6 and 7 threads (runs/, T12 to T21)
+     - ECO to its extraction
+     - from -0.725 (T20) to -15.674 (T15) after the reroute (slow)
+     - see the record
+     - met in each finished trial
+     - detours on changed nets, the cause in each failed trial
+     - 0 router violations, 0 antenna nets
+     - rebuffering inserts nothing (RSZ-0075); margins worsen; driver buffers gain where routes stay
+   * - T21
+     - the ECO script of this record, 7 threads
+     - ECO to its extraction
+     - -0.389 after its reroute (slow)
+     - -2.6 after its reroute
+     - +0.160 slow, +0.021 fast after its reroute
+     - 21 of 27 detoured changed nets on their old guides
+     - 0 router violations, 0 antenna nets after 1 antenna round
+     - 0 slew and 0 capacitance misses in the flow's reading; not signed off
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

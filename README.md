@@ -47,6 +47,7 @@ picture`).
 | routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R10, `final_timing.txt` |
 | ECO stage | | left out of R10's `make signoff` (release 1.0, `ECO_STAGE=0`). On the routed database of R7, R9 and R10 its repair reaches -0.439 ns on its estimates; with the incremental route's own guides its reroute read -13.725 ns (T3), -14.192 without its moves across the column's edge (T5) and -11.070 with the route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again were sent round the calendars; on the guides of the nets they came from, -3.265 ns (T7, through its own fanout buffers); with those buffers taken out, -0.630 ns, hold met and 0 router violations (T9) | trials T3 and T5 to T9 |
 | sign-off with the ECO stage | setup and hold met; Liberty's limits | setup -0.630 ns at slow (`func`, `mbist`, 84 endpoints, TNS -10.5, calendar 6's BIST compare into `u_mbist.fail_mask[6]`); hold met at every corner (+0.034 ns); 1 slew miss (calendar 5's `A_BIST_MEN`, 0.858 ns) and 7 capacitance misses (SRAM `A_DOUT` pins, up to 79.8 fF); DRC, LVS, antennas, routing and every own check pass; `record` fails, since the run did not write runs/signoff.csv and its setup differs from R10's | T10: R10's build resumed at the ECO stage, 12 threads, `make signoff ECO_STAGE=1 SIGNOFF_FLAGS=` |
+| ECO script of this commit, trial | | setup -0.389 ns at slow (TNS -2.6, 21 endpoints, `g_port[1].u_port.last_expired`), hold +0.160 ns slow and +0.021 ns fast, 0 slew and 0 capacitance misses, 0 router violations, in the flow's reading of its extraction; not signed off, and not yet run inside `make signoff` from a clean checkout | T21: the ECO stage alone on R10's routed database, 7 threads (runs/, T12 to T21) |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R10 sign-off |
 | electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R10, same run |
 | clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R10, same run |
@@ -109,8 +110,14 @@ Open, each with its row in signoff/pending:
   drops its own fanout buffers, and `make signoff` runs it after this release.
   On R10's routed database (T10) the sign-off then reads setup -0.630 ns (84
   endpoints, the worst through calendar 6's BIST compare) and hold met at
-  every corner; a second ECO round on that (T11) gained 0.016 ns only. No
-  run from a clean checkout has been made with the stage yet.
+  every corner; a second ECO round on that (T11) gained 0.016 ns only.
+  The ECO script of this commit adds a `buf_4` beside each weak driver on
+  a long wire on the near-failing paths, a `buf_4` at each loaded SRAM
+  output, and routes a detoured changed net on its old guides where those
+  do not detour themselves: trial T21 on R10's routed database reads setup
+  -0.389 ns, hold met, no slew or capacitance miss in the flow's reading
+  (runs/, T12 to T21). Neither T21 nor a `make signoff` from a clean
+  checkout with this script has been signed off; that run is the next step.
 - Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
   slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
   and release 1.0's run left it out. The worst, calendar 5's `A_BIST_MEN`, is one of 13
@@ -118,7 +125,8 @@ Open, each with its row in signoff/pending:
   edge, since the mouth of channel 2 is full (493 nets cross it; runs/, R10).
   With the ECO stage (T10) 1 slew miss (that pin, 0.858 ns against 0.595) and 7
   capacitance misses on SRAM `A_DOUT` pins remain, which the ECO did not
-  clear.
+  clear; the ECO script of this commit leaves none in trial T21 (not signed
+  off).
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
   its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
   the floorplan has not been built. The sign-off's clock checks pass. Four
