@@ -39,8 +39,25 @@ foreach inst [$block getInsts] {
 # The kit's Liberty allows a fanout of 8, which binds the tree too, so a leaf cluster holds 8 sinks at most.
 # Tree buffers may land over the calendar column and are legalized into its channels afterwards. Kept off
 # the macros, the last level fed the channel registers over wires of up to 1 mm, 0.5 ns late.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -no_obstruction_aware -repair_clock_nets -apply_ndr none
+# With CLOCK_TRUNK=1 the trunk of clk is laid from the floorplan first (flow/clock_trunk.tcl), and the tree
+# builder lays trees only below its taps and the clock gates, and on pclk and its gate, which are listed.
+set cts_flags {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -distance_between_buffers 250 -no_obstruction_aware -repair_clock_nets -apply_ndr none}
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source flow/clock_trunk.tcl
+  set trunk_step [expr {[info exists ::env(CLOCK_TRUNK_STEP)] ? $::env(CLOCK_TRUNK_STEP) : 450}]
+  set leaf_nets [build_clock_trunk clk [expr {[info exists ::env(CLOCK_TAP_SINKS)] ? $::env(CLOCK_TAP_SINKS) : 760}]]
+  set pclk_net [[$block findBTerm pclk] getNet]
+  lappend leaf_nets $pclk_net
+  foreach iterm [$pclk_net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+  clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}] " "] {*}$cts_flags
+} else {
+  clock_tree_synthesis {*}$cts_flags
+}
 report_cts -out_file $build/reports/cts_tree.txt
 
 # Each SRAM takes its clock from a buffer of its own, driven by the lowest ungated net above its read
@@ -291,6 +308,14 @@ foreach port {clk pclk} {
       }
     }
     set level $next
+  }
+}
+# A trunk laid from the floorplan gets the rule on every one of its nets.
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  foreach net [$block getNets] {
+    if {[string match clktrunk_* [$net getName]] && $net ni $trunk} {
+      lappend trunk $net
+    }
   }
 }
 foreach net $trunk {

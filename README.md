@@ -19,6 +19,15 @@ and 9 a capacitance limit. The release bars (`--release`) fail on the same
 two groups. Every own check passes. Every figure below is R10's unless its
 row names another run; R10 repeats R9 and R7 byte for byte.
 
+Since release 1.0, `make signoff` runs the ECO stage on the routed database,
+with the script that trial T21 judged (setup -0.389 ns at slow, hold met, no
+slew or capacitance miss, in the flow's reading of its extraction on R10's
+routed database; not signed off). signoff/pending now holds only the slack
+row. A clock trunk laid from the floorplan can be built with
+`CLOCK_TRUNK=1` (trials T22 to T25, judged after the tree; off by default).
+No `make signoff` has yet run to its end on these commits: R11, from a
+clean checkout of 7c1bf84, is the first (see Run time, below).
+
 ![dornie_tmx final layout of run R10](runs/layout_final.png)
 
 The picture shows R10's final database, byte for byte R9's (grey: cells; blue outlines: the eight
@@ -41,6 +50,7 @@ picture`).
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
 | after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R10, `cts_timing.txt` |
 | `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R10, `cts_branches_balanced.txt` |
+| `clk` arrival with a floorplan trunk, trial | insertion about 2 ns and skew 0.3 ns aimed at | 3.115 to 3.453 ns at slow at the tree stage's end (mean 3.297; R10 and R11: 3.522 to 3.880, mean 3.690), port registers at most 0.110 ns from the mean, 2,571 hold buffers (R10: 3,292); setup -0.771 ns on a chain of 50 buffers that the stage's repair strung on one path (R10: -0.249) | T24: the tree stage alone with `CLOCK_TRUNK=1` on R11's placement, 3 threads (runs/, T22 to T25) |
 | global route overflow | none | 0, and no congested cell after the repair's incremental route | R10 |
 | repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R10, `groute_repair.txt`, `groute_timing.txt` |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R10 |
@@ -93,7 +103,7 @@ Closed:
 - Current density: worst 72.1% of the allowed density (R3: 104.5%).
 - Hand-off: views, pin order and the hand-off check pass.
 
-Open, each with its row in signoff/pending:
+Open (signoff/pending holds a row for slack only):
 
 - Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow, on
   `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` at the
@@ -118,21 +128,35 @@ Open, each with its row in signoff/pending:
   -0.389 ns, hold met, no slew or capacitance miss in the flow's reading
   (runs/, T12 to T21). Neither T21 nor a `make signoff` from a clean
   checkout with this script has been signed off; that run is the next step.
-- Electrical (`dornie_tmx:electrical:*`): 9 slew and 9 capacitance misses at
-  slow, all on SRAM pins. Only the ECO stage repairs after the detailed route,
-  and release 1.0's run left it out. The worst, calendar 5's `A_BIST_MEN`, is one of 13
-  nets that the global route sends round the calendar column by the die's east
-  edge, since the mouth of channel 2 is full (493 nets cross it; runs/, R10).
-  With the ECO stage (T10) 1 slew miss (that pin, 0.858 ns against 0.595) and 7
-  capacitance misses on SRAM `A_DOUT` pins remain, which the ECO did not
-  clear; the ECO script of this commit leaves none in trial T21 (not signed
-  off).
+- Electrical: release 1.0 (R10) has 9 slew and 9 capacitance misses at
+  slow, all on SRAM pins, since its run left the ECO stage out. The worst,
+  calendar 5's `A_BIST_MEN`, is one of 13 nets that the global route sends
+  round the calendar column by the die's east edge, since the mouth of
+  channel 2 is full (493 nets cross it; runs/, R10). With the ECO stage (T10)
+  1 slew miss and 7 capacitance misses remained; the ECO script of this
+  commit leaves none in trial T21. The pending row `dornie_tmx:electrical:*`
+  was removed on that trial's reading, which no sign-off has confirmed: if
+  the next full run shows an electrical miss, its sign-off ends FAIL, not
+  OPEN, until the row is restored with that run's figures.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
-  its skew 0.81 ns in the sign-off's measure against 0.3. A trunk placed from
-  the floorplan has not been built. The sign-off's clock checks pass. Four
-  clock nets, among them the first nets of output 4's `release_clk` and
-  `fire_clk` trees, are routed round the column by its east edge (runs/,
-  R10).
+  its skew 0.81 ns in the sign-off's measure against 0.3 (R10). The latest
+  register's clock passes the tree builder's root at the die's centre (1.05
+  ns from the port), four H-tree levels, padding, and a gate whose own tree
+  spans two channels; padding carries that latest branch to every register
+  (runs/, T22 to T25). A trunk laid from the floorplan (`CLOCK_TRUNK=1`,
+  trial T24) lowers the mean arrival after the tree from 3.690 to 3.297 ns at
+  the same spread and takes 22% fewer hold buffers; it is not in
+  `make signoff`, and has not been routed to the end. The rest of the
+  insertion is the trunk's 1.8 to 2 ns to the far corner on the placement
+  estimate, gated trees over registers 700 um apart, and the column passes
+  after the tree's repair (0.36 to 0.40 ns in every trial). The sign-off's
+  clock checks pass. Four clock nets, among them the first nets of output
+  4's `release_clk` and `fire_clk` trees, are routed round the column by its
+  east edge (runs/, R10).
+- Run time: on the machine of R11 every stage runs 2.6 to 3.9 times slower
+  than R10's (synthesis 166 s against 43, global placement 355 against 92,
+  placement 911 against 297, the tree 709 against 270), which puts a whole
+  `make signoff` at about 9 hours there.
 
 ## Size
 
