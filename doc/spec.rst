@@ -827,10 +827,46 @@ skew of 0.81 ns at slow, and port registers at most 0.430 ns from the mean
 (0.357 and 0.306 ns at typical and fast), with the worst clock pin transition
 123 ps at typical.
 The tree builder's H-tree and the padding give about 3.4 ns of insertion at
-slow, well above the 2 ns that a tree designed from the floorplan with its own
-trunk would reach, and the skew is above the 0.3 ns aimed at. Port budgets
-count from the mean arrival, so the insertion costs no port time, but it does
-cost power and on-chip variation.
+slow, against the 2 ns aimed at, and the skew is above the 0.3 ns aimed at.
+Port budgets count from the mean arrival, so the insertion costs no port time,
+but it does cost power and on-chip variation.
+
+What sets the insertion, read on the tree stage's database of R11 (whose
+figures equal R10's): the tree builder roots ``clk`` near the die's centre,
+1.05 ns from the port at slow; four H-tree levels reach the channels' mouths;
+the clock gates' own trees span up to two channels; and padding carries the
+latest branch to every register, about 1.3 ns of pad and delay buffers on the
+median register's path.
+
+A trunk laid from the floorplan can replace the tree builder's upper levels
+(``CLOCK_TRUNK=1``, ``flow/clock_trunk.tcl``; off by default, so that
+``make signoff`` builds the tree above):
+
+- The registers, each gate's registers at their own places, are split into
+  tap groups: one for each of the four channels and the band under the
+  column, and the logic west of the column by median cuts into 16 groups of
+  736 registers. Each group gets a ``buf_16`` tap at its centre.
+- A tree of ``buf_16`` joins the port to the taps. The taps are split in two
+  by median cuts; each split has a branch buffer where its group's box comes
+  nearest to its driver, so that no path turns back; repeaters stand at most
+  450 um apart; a column tap is reached along its channel from the west
+  mouth. Every trunk net gets the double-width rule.
+- Each clock gate hangs on the tap of the group that holds most of its
+  registers. The tree builder then lays leaf trees below the taps and the
+  gates only, and the balancing, the SRAM clocks and the column rules follow
+  as above.
+
+On R11's placement (trial T24, the tree stage alone at 3 threads) this gives
+register arrivals of 3.115 to 3.453 ns at slow at the stage's end (mean
+3.297 ns, against 3.522 to 3.880 and 3.690 with the tree builder's H-tree),
+port registers at most 0.110 ns from the mean, and 2,571 hold buffers against
+3,292. What remains above 2 ns is the trunk's 1.8 to 2 ns to the far corner
+on the placement estimate, gated trees over registers 700 um apart, and the
+column passes after the tree's repair, which add 0.36 to 0.40 ns in every
+trial (runs/, T22 to T25). Carried through the global-route stage, T24 ends
+there at setup -1.002 ns at slow against -1.706 ns with the H-tree (R11), and
+meets hold at both corners (+0.105 and +0.044 ns) with no overflow. It has not
+been routed further.
 
 
 Floorplan

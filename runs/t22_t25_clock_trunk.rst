@@ -127,6 +127,43 @@ Reading
   balancing: the repair's column passes split tree nets at the mouths again,
   and the last balance pads the rest up to the new latest.
 
+T24 at the global route
+=======================
+
+T24's tree database was carried through the global-route stage
+(``flow/route_global.tcl`` alone, 3 threads, ``ROUTE_WITH_OVERFLOW=1`` as in
+``make signoff``), against R11's same stage (whose figures equal R10's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global-route parasitics at the sign-off's factors)
+     - R11
+     - T24
+   * - overflow
+     - 0
+     - 0
+   * - before the repair: setup at slow (TNS); hold at slow, fast
+     - -1.070 (-252.1); -0.384, -0.394 ns
+     - -1.511 (-217.6); -0.063, -0.060
+   * - after the repair
+     - -0.784 (-137.4); +0.125, -0.009
+     - -0.997 (-154.5); +0.105, +0.050
+   * - after the incremental route and legalization
+     - -1.706 (-151.1); +0.125, -0.010
+     - -1.002 (-158.7); +0.105, +0.044
+   * - hold buffers in the stage
+     - 2
+     - 416
+
+At the stage's end T24 misses setup by 0.70 ns less than R11 and meets hold
+at both corners. Its worst endpoints are ports 1 to 3's ``last_expired`` and
+port 0's ``cycle_difference`` (the path with the tree stage's chain of 50
+rebuffer cells). R11's end figure comes from the legalization after the
+repair, which put its worst path (``u_history.record[38]``) 0.9 ns behind;
+T24's legalization cost 0.005 ns. The stage took 2,560 s at 3 threads beside
+R11's detailed route. T24 was not routed further.
+
 Next
 ====
 
@@ -135,6 +172,7 @@ distance on the estimate (1.8 to 2 ns: a trunk on the wide rule in Metal5,
 which the estimate does not model, and a root in the west logic fed by one
 long net from the port), gated trees whose registers lie 700 um apart (the
 port units' gates: placement groups or clones with the enable retimed), and
-the column passes after repair. T24 was carried on to the global route
-(below) to see the routed figures before any of this is put into
-``make signoff``.
+the column passes after repair. The rebuffer chains that the tree stage's
+repair strings with the trunk (nine of five cells or more in T24, the
+longest 45; R11 has one of 9) are a fault of the repair, and are the next
+thing to take out.
