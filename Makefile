@@ -160,16 +160,19 @@ final: $(B)/10_final.odb
 gds: $(B)/10_final.gds
 
 # CLOCK_TRUNK=1 lays the trunk of clk from the floorplan (flow/clock_trunk.tcl) and lets the tree builder
-# lay only the leaf trees below its taps and the clock gates. Judged after the tree only (trials T22 to
-# T25 on R11's placement, runs/, T22 to T25): it is off by default, and make signoff builds the tree
-# builder's H-tree over the whole die as R10 did. CLOCK_GATE_CLONE_MIN gives a clock gate a clone in each
+# lay only the leaf trees below its taps and the clock gates. Judged after the tree and at the global route
+# only (trials on R11's placement, runs/, T22 to T26): it is off by default, and make signoff builds the
+# tree builder's H-tree over the whole die as R10 did. CLOCK_GATE_CLONE_MIN gives a clock gate a clone in each
 # further tap group that holds at least that many of its registers.
+# REBUFFER_CHAIN_MIN above 0 takes chains of that many rebuffer cells out after the tree stage's setup
+# repairs (trial T26); off by default.
 CLOCK_TRUNK ?= 0
 CLOCK_GATE_CLONE_MIN ?= 1000000
-export CLOCK_TRUNK CLOCK_GATE_CLONE_MIN
+REBUFFER_CHAIN_MIN ?= 0
+export CLOCK_TRUNK CLOCK_GATE_CLONE_MIN REBUFFER_CHAIN_MIN
 
 $(B)/cts.key: $(B)/7_place.odb $(B)/kit/$(SRAM)_fast_1p32V_m55C.lib FORCE
-	@echo "clock_trunk $(CLOCK_TRUNK) $(CLOCK_GATE_CLONE_MIN)" > $(B)/clock_trunk.txt
+	@echo "clock_trunk $(CLOCK_TRUNK) $(CLOCK_GATE_CLONE_MIN) $(REBUFFER_CHAIN_MIN)" > $(B)/clock_trunk.txt
 	$(call key,$< $(B)/clock_trunk.txt flow/cts.tcl flow/clock_trunk.tcl flow/column.tcl flow/column_clock.tcl flow/clock_balance.tcl $(CORNER_SCRIPTS))
 
 $(B)/8_cts.odb: $(B)/cts.key

@@ -863,7 +863,7 @@ port registers at most 0.110 ns from the mean, and 2,571 hold buffers against
 3,292. What remains above 2 ns is the trunk's 1.8 to 2 ns to the far corner
 on the placement estimate, gated trees over registers 700 um apart, and the
 column passes after the tree's repair, which add 0.36 to 0.40 ns in every
-trial (runs/, T22 to T25). Carried through the global-route stage, T24 ends
+trial (runs/, T22 to T26). Carried through the global-route stage, T24 ends
 there at setup -1.002 ns at slow against -1.706 ns with the H-tree (R11), and
 meets hold at both corners (+0.105 and +0.044 ns) with no overflow. It has not
 been routed further.

@@ -10,8 +10,8 @@
 # repeaters stand at most CLOCK_TRUNK_STEP (450 um) apart on the way; a column tap is reached along its
 # channel from the west mouth. Each clock gate is driven from the tap of the group that holds most of its
 # registers; a further group that holds at least CLOCK_GATE_CLONE_MIN of them gets a clone of the gate.
-# The tree builder then lays leaf trees below the taps and the gates only. Trials T22 to T25 (runs/) give
-# the figures after the tree stage; none of them has been routed to the end.
+# The tree builder then lays leaf trees below the taps and the gates only. Trials T22 to T26 (runs/) give
+# the figures after the tree stage, and two of them at the global route; none has been routed further.
 
 proc trunk_point {iterm} {
   set inst [$iterm getInst]

@@ -242,7 +242,52 @@ report_clock_branches $build/reports/cts_branches_balanced.txt {slow fast} 0.5
 # is repaired with 50 ps to spare, since 30 ps left nothing once extracted.
 read_clocked_constraints
 estimate_parasitics -placement
+# The setup repair can string dozens of rebuffer cells (buf_1) one after another on a path and then fail
+# on it: with the floorplan trunk (trial T24) its worst path ran through a chain of 45 of them. With
+# REBUFFER_CHAIN_MIN set above 0, chains of that many or more are taken out again and the setup repair runs
+# once more, ahead of the hold repair (trial T26: -0.771 to -0.378 ns at the stage's end). Off by default.
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstDriverInst]
+    if {$driver ne "NULL" && [string match rebuffer* [$driver getName]]} continue
+    set chain [list [$inst getName]]
+    set cell $inst
+    while 1 {
+      set loads {}
+      foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+      set cell [lindex $loads 0]
+      lappend chain [$cell getName]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+proc remove_rebuffer_chains {} {
+  if {![info exists ::env(REBUFFER_CHAIN_MIN)] || $::env(REBUFFER_CHAIN_MIN) <= 0} {
+    return 0
+  }
+  set names [rebuffer_chains $::env(REBUFFER_CHAIN_MIN)]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -repair_tns 10
+  }
+  puts "rebuffer chain cells taken out: [llength $names]"
+  return [llength $names]
+}
+
 repair_timing -setup -setup_margin 0.0 -repair_tns 10 -verbose
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_design
 
@@ -264,6 +309,7 @@ foreach pass {1 2} {
   if {$pass == 1} {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.0 -repair_tns 10
+    remove_rebuffer_chains
     repair_timing -hold -hold_margin 0.05
   }
 }

@@ -329,8 +329,8 @@ compares placements with each other only.
      - 21 of 27 detoured changed nets on their old guides
      - 0 router violations, 0 antenna nets after 1 antenna round
      - 0 slew and 0 capacitance misses in the flow's reading; not signed off
-   * - T22 to T25
-     - trunk trials of ``flow/clock_trunk.tcl`` on R11's placement, 3 threads (runs/, T22 to T25)
+   * - T22 to T26
+     - trunk trials of ``flow/clock_trunk.tcl`` on R11's placement, 3 threads (runs/, T22 to T26)
      - tree stage
      - from -0.726 (T22) to -0.807 (T23) at the stage's end (slow; R11 -0.249)
      - from -3.768 (T24) to -12.911 (T22)
@@ -376,7 +376,7 @@ Records:
   the release run of 1.0 in one piece, the nets that the global route sends
   round the calendar column, the ECO on the guides of the nets it changes, and
   the sign-off with it (T10).
-- *T22 to T25: a clock trunk laid from the floorplan*, what sets the tree's
+- *T22 to T26: a clock trunk laid from the floorplan*, what sets the tree's
   insertion, and four trunks judged after the tree stage on R11's placement.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.

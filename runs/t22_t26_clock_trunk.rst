@@ -1,5 +1,5 @@
 =====================================================
-T22 to T25: a clock trunk laid from the floorplan
+T22 to T26: a clock trunk laid from the floorplan
 =====================================================
 
 Every trial here runs the tree stage (``flow/cts.tcl``) alone, by hand, with
@@ -48,6 +48,11 @@ What was tried
   to the tap); no clones.
 - T25, trunk v2 with a clone only in a group that holds at least 32 of a
   gate's registers (10 clones).
+- T26, T24 with the rebuffer chains taken out: after each of the tree
+  stage's setup repairs, every chain of five or more ``rebuffer`` cells is
+  removed (``remove_buffers``) and the setup repair runs again, ahead of the
+  hold repair (``REBUFFER_CHAIN_MIN=5``; 114 cells after the first repair,
+  197 after the second; none of five or more is left).
 
 Results
 =======
@@ -61,48 +66,56 @@ Results
      - T23
      - T24
      - T25
+     - T26
    * - mean register arrival after balancing
      - 3.329 ns
      - 3.000
      - 3.504
      - 2.933
      - 3.013
+     - 2.933
    * - mean at the stage's end
      - 3.690 ns
      - 3.400
      - 3.861
      - 3.297
      - 3.404
+     - 3.297
    * - registers, earliest to latest
      - 3.522 to 3.880 (0.358)
      - 3.174 to 3.628 (0.454)
      - 3.636 to 4.072 (0.436)
      - 3.115 to 3.453 (0.338)
      - 3.176 to 3.567 (0.391)
+     - 3.115 to 3.453 (0.338)
    * - port registers, worst off the mean (slow / fast)
      - 0.155 / 0.200 ns
      - 0.226 / 0.126
      - 0.187 / 0.115
      - 0.110 / 0.152
      - 0.215 / 0.165
+     - 0.110 / 0.152
    * - hold buffers
      - 3,292
      - 1,188
      - 2,345
      - 2,571
      - 2,323
+     - 2,571
    * - setup WNS / TNS
      - -0.249 / -2.756 ns
      - -0.726 / -12.911
      - -0.807 / -4.951
      - -0.771 / -3.768
      - -0.738 / -3.951
+     - -0.378 / -3.789
    * - hold WNS, slow / fast
      - -0.073 / -0.076 ns
      - -0.080 / -0.029
      - -0.039 / -0.009
      - -0.074 / -0.042
      - -0.108 / -0.048
+     - -0.074 / -0.042
 
 Reading
 =======
@@ -123,6 +136,10 @@ Reading
   (about 0.17 ns for each 400 um on the placement estimate of the clock
   wire); the tap's tree takes 0.54 ns, the gate 0.23 ns, and port 3's
   ``accepted_clock`` tree 0.70 ns over registers 700 um apart.
+- T26 keeps T24's tree to the picosecond and its setup WNS goes from
+  -0.771 to -0.378 ns (TNS -3.79 ns; R11 -0.249 and -2.76). Its worst
+  endpoints are ports 0 to 3's ``last_expired`` and port 0's
+  ``cycle_difference``, then the BIST's ``fail_mask``.
 - In every trial the stage's end adds 0.36 to 0.40 ns to the mean after
   balancing: the repair's column passes split tree nets at the mouths again,
   and the last balance pads the rest up to the new latest.
