@@ -865,8 +865,10 @@ on the placement estimate, gated trees over registers 700 um apart, and the
 column passes after the tree's repair, which add 0.36 to 0.40 ns in every
 trial (runs/, T22 to T26). Carried through the global-route stage, T24 ends
 there at setup -1.002 ns at slow against -1.706 ns with the H-tree (R11), and
-meets hold at both corners (+0.105 and +0.044 ns) with no overflow. It has not
-been routed further.
+meets hold at both corners (+0.105 and +0.044 ns) with no overflow. With the
+rebuffer chains that the tree stage's setup repair strings on a few paths taken
+out (``REBUFFER_CHAIN_MIN=5``, trial T26), setup there is -0.909 ns. Neither
+has been routed further.
 
 
 Floorplan

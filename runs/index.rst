@@ -332,12 +332,12 @@ compares placements with each other only.
    * - T22 to T26
      - trunk trials of ``flow/clock_trunk.tcl`` on R11's placement, 3 threads (runs/, T22 to T26)
      - tree stage
-     - from -0.726 (T22) to -0.807 (T23) at the stage's end (slow; R11 -0.249)
+     - from -0.378 (T26) to -0.807 (T23) at the tree stage's end (slow; R11 -0.249)
      - from -3.768 (T24) to -12.911 (T22)
      - 1,188 (T22) to 2,571 (T24) hold buffers (R11 3,292)
-     - not routed here
+     - 0 at the global route (T24, T26)
      - n/a
-     - best T24: registers 3.115 to 3.453 ns at slow, mean 3.297 (R11 3.690)
+     - T24: registers 3.115 to 3.453 ns at slow, mean 3.297 (R11 3.690); T26 (chains out): setup -0.378 after the tree, -0.909 at the global route (R11 -1.706)
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

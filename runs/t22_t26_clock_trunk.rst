@@ -144,10 +144,10 @@ Reading
   balancing: the repair's column passes split tree nets at the mouths again,
   and the last balance pads the rest up to the new latest.
 
-T24 at the global route
-=======================
+T24 and T26 at the global route
+===============================
 
-T24's tree database was carried through the global-route stage
+T24's and T26's tree databases were carried through the global-route stage
 (``flow/route_global.tcl`` alone, 3 threads, ``ROUTE_WITH_OVERFLOW=1`` as in
 ``make signoff``), against R11's same stage (whose figures equal R10's):
 
@@ -157,21 +157,27 @@ T24's tree database was carried through the global-route stage
    * - figure (global-route parasitics at the sign-off's factors)
      - R11
      - T24
+     - T26
    * - overflow
+     - 0
      - 0
      - 0
    * - before the repair: setup at slow (TNS); hold at slow, fast
      - -1.070 (-252.1); -0.384, -0.394 ns
      - -1.511 (-217.6); -0.063, -0.060
+     - -1.396 (-209.4); -0.057, -0.067
    * - after the repair
      - -0.784 (-137.4); +0.125, -0.009
      - -0.997 (-154.5); +0.105, +0.050
+     - -0.885 (-145.3); +0.079, +0.050
    * - after the incremental route and legalization
      - -1.706 (-151.1); +0.125, -0.010
      - -1.002 (-158.7); +0.105, +0.044
+     - -0.909 (-150.0); +0.007, -0.005
    * - hold buffers in the stage
      - 2
      - 416
+     - 409
 
 At the stage's end T24 misses setup by 0.70 ns less than R11 and meets hold
 at both corners. Its worst endpoints are ports 1 to 3's ``last_expired`` and
@@ -179,7 +185,10 @@ port 0's ``cycle_difference`` (the path with the tree stage's chain of 50
 rebuffer cells). R11's end figure comes from the legalization after the
 repair, which put its worst path (``u_history.record[38]``) 0.9 ns behind;
 T24's legalization cost 0.005 ns. The stage took 2,560 s at 3 threads beside
-R11's detailed route. T24 was not routed further.
+R11's detailed route. T26, with the chains taken out, ends at -0.909 ns
+(ports 3 and 2's ``last_expired``, then ports 10 and 11's
+``cycle_difference``) and misses hold at fast by 0.005 ns on one endpoint
+after the legalization (2,160 s). Neither was routed further.
 
 Next
 ====

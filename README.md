@@ -50,7 +50,7 @@ picture`).
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
 | after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R10, `cts_timing.txt` |
 | `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R10, `cts_branches_balanced.txt` |
-| `clk` arrival with a floorplan trunk, trial | insertion about 2 ns and skew 0.3 ns aimed at | 3.115 to 3.453 ns at slow at the tree stage's end (mean 3.297; R10 and R11: 3.522 to 3.880, mean 3.690), port registers at most 0.110 ns from the mean, 2,571 hold buffers (R10: 3,292); setup -0.771 ns on a chain of 50 buffers that the stage's repair strung on one path (R10: -0.249); at the global route's end setup -1.002 ns (R10 and R11: -1.706), hold +0.105 ns slow and +0.044 fast, overflow 0 | T24: the tree stage alone with `CLOCK_TRUNK=1` on R11's placement, 3 threads (runs/, T22 to T26) |
+| `clk` arrival with a floorplan trunk, trial | insertion about 2 ns and skew 0.3 ns aimed at | 3.115 to 3.453 ns at slow at the tree stage's end (mean 3.297; R10 and R11: 3.522 to 3.880, mean 3.690), port registers at most 0.110 ns from the mean, 2,571 hold buffers (R10: 3,292); setup -0.771 ns on a chain of 50 buffers that the stage's repair strung on one path (R10: -0.249); at the global route's end setup -1.002 ns (R10 and R11: -1.706), hold +0.105 ns slow and +0.044 fast, overflow 0; with the rebuffer chains taken out (T26) -0.378 ns after the tree and -0.909 ns at the global route's end | T24 and T26: the tree and global-route stages alone with `CLOCK_TRUNK=1` on R11's placement, 3 threads (runs/, T22 to T26) |
 | global route overflow | none | 0, and no congested cell after the repair's incremental route | R10 |
 | repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R10, `groute_repair.txt`, `groute_timing.txt` |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R10 |
@@ -147,8 +147,9 @@ Open (signoff/pending holds a row for slack only):
   trial T24) lowers the mean arrival after the tree from 3.690 to 3.297 ns at
   the same spread and takes 22% fewer hold buffers; carried through the
   global route, it ends there at setup -1.002 ns against R11's -1.706, with
-  hold met at both corners and no overflow. It is not in `make signoff`, and
-  has not been routed further. The rest of the
+  hold met at both corners and no overflow; with the tree stage's rebuffer
+  chains taken out (T26) -0.909 ns, hold +0.007 ns slow and -0.005 ns fast.
+  Neither is in `make signoff`, and neither has been routed further. The rest of the
   insertion is the trunk's 1.8 to 2 ns to the far corner on the placement
   estimate, gated trees over registers 700 um apart, and the column passes
   after the tree's repair (0.36 to 0.40 ns in every trial). The sign-off's
