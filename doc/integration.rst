@@ -567,7 +567,10 @@ signoff`` left the ECO stage out, since its incremental route on the routed
 block detoured the nets that it changed and cost more setup than its repair
 gained. The stage has been mended since and runs in ``make signoff`` after the
 release; on R10's database it leaves setup at -0.630 ns and meets hold (T10,
-not a release).
+not a release). With the ECO script of commit 7c1bf84, run R11 (``make
+signoff`` from a clean checkout, not a release; its sign-off did not finish)
+reads setup -0.389 ns at slow, hold met at every corner and no electrical miss
+in the sign-off's timing groups.
 
 R10's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
 signed off. Slack and electrical are open on their pending rows. DRC, LVS,

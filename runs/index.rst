@@ -329,6 +329,15 @@ compares placements with each other only.
      - 21 of 27 detoured changed nets on their old guides
      - 0 router violations, 0 antenna nets after 1 antenna round
      - 0 slew and 0 capacitance misses in the flow's reading; not signed off
+   * - R11
+     - 7c1bf84
+     - ``make signoff`` from a clean checkout, 12 threads: flow to GDS and hand-off views; sign-off stopped unfinished (runs/, R11)
+     - -0.389 (sign-off's slack group, slow)
+     - -2.6
+     - met at every corner, +0.021 fast
+     - 0
+     - not finished (DRC running when stopped)
+     - electrical and clocks pass; slack OPEN on its row
    * - T22 to T26
      - trunk trials of ``flow/clock_trunk.tcl`` on R11's placement, 3 threads (runs/, T22 to T26)
      - tree stage
@@ -376,8 +385,11 @@ Records:
   the release run of 1.0 in one piece, the nets that the global route sends
   round the calendar column, the ECO on the guides of the nets it changes, and
   the sign-off with it (T10).
+- *R11: make signoff with the ECO stage, on a slower machine*, the run from a
+  clean checkout with the ECO stage, and the sign-off's timing groups on it.
 - *T22 to T26: a clock trunk laid from the floorplan*, what sets the tree's
-  insertion, and four trunks judged after the tree stage on R11's placement.
+  insertion, and five trunk trials on R11's placement, after the tree stage and
+  two of them at the global route.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R10 (byte for

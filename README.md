@@ -24,9 +24,20 @@ with the script that trial T21 judged (setup -0.389 ns at slow, hold met, no
 slew or capacitance miss, in the flow's reading of its extraction on R10's
 routed database; not signed off). signoff/pending now holds only the slack
 row. A clock trunk laid from the floorplan can be built with
-`CLOCK_TRUNK=1` (trials T22 to T26, judged after the tree; off by default).
-No `make signoff` has yet run to its end on these commits: R11, from a
-clean checkout of 7c1bf84, is the first (see Run time, below).
+`CLOCK_TRUNK=1` (trials T22 to T26, judged after the tree and at the global
+route; off by default).
+R11 is `make signoff` from a clean checkout of 7c1bf84 with
+that script: its flow ran in one piece to the GDS and the hand-off views,
+every stage up to the detailed route repeating R10's figures and the ECO
+stage T21's. On its database the sign-off's timing groups, run with
+`--only parasitics,slack,electrical,clocks` in a folder of their own, read
+setup -0.389 ns at slow (27 endpoints, in `func` and `mbist`), hold met at
+every corner (+0.021 ns at fast), no slew, capacitance or fanout miss, and
+pass the clock checks (port skew 0.452 ns, clock skew 0.812 ns, insertion
+3.41 ns, clock slew 123 ps): OPEN on slack alone. R11's own sign-off had
+passed 26 groups, IR among them (VDD 9.91 mV), with slack OPEN, when it was
+stopped unfinished at 20:57 as the working session's time ran out, before
+DRC, record and the own checks: R11 has no verdict (runs/, R11).
 
 ![dornie_tmx final layout of run R10](runs/layout_final.png)
 
@@ -59,6 +70,7 @@ picture`).
 | sign-off with the ECO stage | setup and hold met; Liberty's limits | setup -0.630 ns at slow (`func`, `mbist`, 84 endpoints, TNS -10.5, calendar 6's BIST compare into `u_mbist.fail_mask[6]`); hold met at every corner (+0.034 ns); 1 slew miss (calendar 5's `A_BIST_MEN`, 0.858 ns) and 7 capacitance misses (SRAM `A_DOUT` pins, up to 79.8 fF); DRC, LVS, antennas, routing and every own check pass; `record` fails, since the run did not write runs/signoff.csv and its setup differs from R10's | T10: R10's build resumed at the ECO stage, 12 threads, `make signoff ECO_STAGE=1 SIGNOFF_FLAGS=` |
 | ECO script of this commit, trial | | setup -0.389 ns at slow (TNS -2.6, 21 endpoints, `g_port[1].u_port.last_expired`), hold +0.160 ns slow and +0.021 ns fast, 0 slew and 0 capacitance misses, 0 router violations, in the flow's reading of its extraction; not signed off, and not yet run inside `make signoff` from a clean checkout | T21: the ECO stage alone on R10's routed database, 7 threads (runs/, T12 to T21) |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R10 sign-off |
+| routed timing, limits and clocks, sign-off, with the ECO stage | setup and hold met; Liberty's limits; port registers within 0.5 ns | setup -0.389 ns at slow (`func`, `mbist`, 27 of 28,896 endpoints, 2.605 ns in all, `u_regfile.cfg_dead[1]` to `g_port[1].u_port.last_expired`); hold met at every corner (+0.021 ns fast, +0.082 typical, +0.160 slow); electrical 28 of 28 items pass; clocks pass: port skew 0.452 ns, clock skew 0.812 ns, insertion 3.41 ns at slow, clock slew 123 ps; parasitics pass | R11 (commit 7c1bf84), `signoff run --only parasitics,slack,electrical,clocks` on its database, a folder of its own |
 | electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R10, same run |
 | clocks, sign-off | port registers within 0.5 ns of the mean; clock slew at typical at most 150 ps | pass: port skew 0.430 ns at slow; clock skew 0.814 ns and insertion 3.41 ns at slow; clock slew 123 ps | R10, same run |
 | static IR drop per rail at peak | 1.6% of 1.20 V (19.2 mV) | VDD 9.89 mV (0.82%) at (1800.0, 861.8 um), VSS 9.58 mV (0.80%) at (1812.0, 865.6 um); at 1.25 times peak the block drops 12.36 mV, which leaves 11.64 mV of the 2% to the chip grid; sign-off `ir` passes | R10, `make ir-report` |
@@ -126,18 +138,21 @@ Open (signoff/pending holds a row for slack only):
   output, and routes a detoured changed net on its old guides where those
   do not detour themselves: trial T21 on R10's routed database reads setup
   -0.389 ns, hold met, no slew or capacitance miss in the flow's reading
-  (runs/, T12 to T21). Neither T21 nor a `make signoff` from a clean
-  checkout with this script has been signed off; that run is the next step.
+  (runs/, T12 to T21). R11, `make signoff` from a clean checkout with
+  that script, gives the same figures, and the sign-off's slack group on its
+  database reads setup -0.389 ns (27 endpoints, `u_regfile.cfg_dead[1]` to
+  `g_port[1].u_port.last_expired`) and hold met at every corner; that is
+  the best of five attempts, and the slack row gives it.
 - Electrical: release 1.0 (R10) has 9 slew and 9 capacitance misses at
   slow, all on SRAM pins, since its run left the ECO stage out. The worst,
   calendar 5's `A_BIST_MEN`, is one of 13 nets that the global route sends
   round the calendar column by the die's east edge, since the mouth of
   channel 2 is full (493 nets cross it; runs/, R10). With the ECO stage (T10)
   1 slew miss and 7 capacitance misses remained; the ECO script of this
-  commit leaves none in trial T21. The pending row `dornie_tmx:electrical:*`
-  was removed on that trial's reading, which no sign-off has confirmed: if
-  the next full run shows an electrical miss, its sign-off ends FAIL, not
-  OPEN, until the row is restored with that run's figures.
+  commit leaves none: the sign-off's electrical group passes on R11's
+  database (28 of 28 items), so the pending row `dornie_tmx:electrical:*`
+  is gone. Electrical is closed on R11; it stays listed here until a whole
+  sign-off has run on such a database.
 - The clock tree's insertion is 3.4 ns at slow against the 2 ns aimed at, and
   its skew 0.81 ns in the sign-off's measure against 0.3 (R10). The latest
   register's clock passes the tree builder's root at the die's centre (1.05
@@ -156,10 +171,11 @@ Open (signoff/pending holds a row for slack only):
   clock checks pass. Four clock nets, among them the first nets of output
   4's `release_clk` and `fire_clk` trees, are routed round the column by its
   east edge (runs/, R10).
-- Run time: on the machine of R11 every stage runs 2.6 to 3.9 times slower
-  than R10's (synthesis 166 s against 43, global placement 355 against 92,
-  placement 911 against 297, the tree 709 against 270), which puts a whole
-  `make signoff` at about 9 hours there.
+- Run time: on the machine of R11 every stage ran 2.1 to 3.9 times slower
+  than R10's (synthesis 166 s against 43, placement 911 against 297, the
+  global route 4,565 against 1,725, the detailed route 5,488 against 2,518),
+  so that the flow alone took 4 hours 17 minutes and a whole `make signoff`
+  needs more time there than one working session has.
 
 ## Size
 
