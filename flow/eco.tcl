@@ -97,6 +97,77 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental
 lap start_incremental
 
+# USEFUL SKEW
+# Clock gates whose registers launch setup misses, while everything that they capture has slack, take their
+# clock from a net nearer the root (flow/useful_skew.tcl), on the extracted timing before any repair. The
+# moved CLK pins change two clock nets each, which the stage then routes again with the other changed nets.
+# Hold out of the moved branches is left to the hold repair below. ECO_USEFUL_SKEW=0 leaves the tree alone.
+# On R11's routed database (trial T28, this stage with 7 threads) 19 gates moved by 0.12 to 0.81 ns, the
+# setup TNS at slow went from -81.9 to -56.3 ns before any repair, and after the stage the sign-off read
+# setup -0.365 ns on 15 endpoints against R11's -0.389 ns on 27, with hold met at every corner.
+set useful_skew [expr {[info exists ::env(ECO_USEFUL_SKEW)] ? $::env(ECO_USEFUL_SKEW) : 1}]
+if {$useful_skew} {
+  source flow/clock_balance.tcl
+  source flow/useful_skew.tcl
+  set skew_reach [expr {[info exists ::env(ECO_SKEW_REACH_UM)] ? $::env(ECO_SKEW_REACH_UM) : 300}]
+  lassign [advance_clock_gates 0.05 0.10 0.05 $skew_reach 8 slow 0.4] skew_moves skew_lines
+  set skew_report [open $build/reports/eco_useful_skew.txt w]
+  puts $skew_report "clock gates moved up their clock path: $skew_moves (setup margin 0.05 ns, capture margin 0.10 ns, reach $skew_reach um)"
+  foreach line $skew_lines {
+    puts $skew_report $line
+  }
+  close $skew_report
+  puts "clock gates moved for useful skew: $skew_moves"
+  lappend slacks {*}[corner_slacks useful_skew]
+} else {
+  set skew_moves 0
+}
+lap useful_skew
+
+# WEAK DRIVERS SEEN ON THE EXTRACTION
+# The weak drivers on near-failing paths (see WEAK DRIVERS ON LONG WIRES below) are also read here, on the
+# extracted timing before any repair, since the repair's estimate can judge their paths clear.
+proc weak_drivers {slack_limit slew_limit wire_limit} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+      set name [get_full_name $pin]
+      if {[dict exists $found $name]} continue
+      if {[get_property $pin slew_max] <= $slew_limit} continue
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      set net [get_nets -of_objects $pin]
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} continue
+      if {[wire_capacitance [get_full_name $net]] <= $wire_limit} continue
+      dict set found $name [list [get_full_name $net] $inst]
+    }
+  }
+  return $found
+}
+proc wire_capacitance {net_name} {
+  tee -quiet -variable text [list report_net -digits 5 $net_name]
+  if {![regexp -line {^\s*Wire capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
+    error "report_net gave no wire capacitance for $net_name"
+  }
+  return [expr {$high eq "" ? $low : max($low, $high)}]
+}
+set isolate_slew [expr {[info exists ::env(ECO_ISOLATE_SLEW)] ? $::env(ECO_ISOLATE_SLEW) : 0.5}]
+set isolate_wire [expr {[info exists ::env(ECO_ISOLATE_WIRE_PF)] ? $::env(ECO_ISOLATE_WIRE_PF) : 0.03}]
+set isolate_slack [expr {[info exists ::env(ECO_ISOLATE_SLACK)] ? $::env(ECO_ISOLATE_SLACK) : 0.3}]
+set isolate_before [dict create]
+if {[expr {[info exists ::env(ECO_ISOLATE_EXTRACTED)] ? $::env(ECO_ISOLATE_EXTRACTED) : 1}]} {
+  dict for {name entry} [weak_drivers $isolate_slack $isolate_slew $isolate_wire] {
+    lassign $entry net_name inst
+    dict set isolate_before $name [list $net_name [$inst getName]]
+  }
+}
+puts "weak drivers on near-failing paths of the extraction: [dict size $isolate_before]"
+lap weak_drivers_extracted
+
 # ELECTRICAL REPAIR
 # Nothing repaired slew, capacitance or fanout after the route (R3: 169 slew and 86 capacitance misses at
 # sign-off), so the design rules are repaired first, on the extracted parasitics of the nets left alone.
@@ -183,33 +254,25 @@ lappend slacks {*}[corner_slacks estimated_after_repair]
 # The timer keeps a net's extracted parasitics on its driver pin, so the timing of an isolated net is not
 # read until the extraction at the end of this stage; the buffers go in after the hold repair for that
 # reason, and the extraction then checks setup and hold again.
-proc wire_capacitance {net_name} {
-  tee -quiet -variable text [list report_net -digits 5 $net_name]
-  if {![regexp -line {^\s*Wire capacitance:\s*([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
-    error "report_net gave no wire capacitance for $net_name"
-  }
-  return [expr {$high eq "" ? $low : max($low, $high)}]
+set isolate_drivers [weak_drivers $isolate_slack $isolate_slew $isolate_wire]
+set isolate_estimated [dict size $isolate_drivers]
+# Drivers found on the extracted timing before the repair join them, where their pin still drives the net
+# it drove then: in T28 calendar 7's BIST compare into u_mbist.fail_mask[7] kept an o21ai_1 on 76 fF
+# (0.78 ns slew) and a nand3_1 and a nor4_1 at 0.56 and 0.64 ns, since the estimate after the repair
+# judged that path clear, and it was the worst at sign-off (-0.365 ns).
+set isolate_extracted 0
+dict for {name entry} $isolate_before {
+  if {[dict exists $isolate_drivers $name]} continue
+  lassign $entry net_name inst_name
+  set inst [$block findInst $inst_name]
+  set pin [sta::find_pin $name]
+  if {$inst eq "NULL" || $pin eq "NULL" || $pin eq "" || [get_full_name [get_nets -of_objects $pin]] ne $net_name} continue
+  # A driver that the repair sized up out of the slew limit is left alone.
+  if {[get_property $pin slew_max] <= $isolate_slew} continue
+  dict set isolate_drivers $name [list $net_name $inst]
+  incr isolate_extracted
 }
-set isolate_slew [expr {[info exists ::env(ECO_ISOLATE_SLEW)] ? $::env(ECO_ISOLATE_SLEW) : 0.5}]
-set isolate_wire [expr {[info exists ::env(ECO_ISOLATE_WIRE_PF)] ? $::env(ECO_ISOLATE_WIRE_PF) : 0.03}]
-set isolate_slack [expr {[info exists ::env(ECO_ISOLATE_SLACK)] ? $::env(ECO_ISOLATE_SLACK) : 0.3}]
-set isolate_drivers [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $isolate_slack -sort_by_slack] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-    set name [get_full_name $pin]
-    if {[dict exists $isolate_drivers $name]} continue
-    if {[get_property $pin slew_max] <= $isolate_slew} continue
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set net [get_nets -of_objects $pin]
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net getNonDefaultRule] ne "NULL"} continue
-    if {[wire_capacitance [get_full_name $net]] <= $isolate_wire} continue
-    dict set isolate_drivers $name [list [get_full_name $net] $inst]
-  }
-}
+puts "weak drivers on near-failing paths: $isolate_estimated on the estimate, $isolate_extracted more from the extraction before the repair"
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set isolated 0
 dict for {pin entry} $isolate_drivers {
@@ -468,6 +531,7 @@ proc pins_outside {net entries} {
 # nets' old guides (a guide cell is 7.2 um), and those nets went round by the die's east edge.
 set old_guide_reach [expr {[info exists ::env(ECO_OLD_GUIDE_REACH_UM)] ? $::env(ECO_OLD_GUIDE_REACH_UM) : 30}]
 set old_guides_only 0
+set incremental_guides [dict create]
 proc restore_guides {nets} {
   global guides_before
   set restored 0
@@ -508,6 +572,7 @@ proc restore_guides {nets} {
           }
         }
       }
+      dict set ::incremental_guides [$net getName] [guide_entries $net]
       foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
       }
@@ -522,6 +587,7 @@ proc restore_guides {nets} {
     # Otherwise the incremental route's own guides stay beside the old ones: with the old guides alone (T7),
     # two nets whose new buffers lay outside them were bridged across a calendar on Metal4 (36 shorts).
     set made [dict create]
+    dict set ::incremental_guides [$net getName] [guide_entries $net]
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       dict set made [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]] 1
@@ -623,12 +689,44 @@ set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
 lappend route_options -droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 16}]
 set access_retries 0
 set access_nets 0
+# DRT-0218 (guide not connected to the design): in T27 the old guides of u_mbist.g_check[5].read_word[3]
+# and the incremental ones kept near its moved pins did not join. Such a net goes back to the incremental
+# route's own guides, which reach every pin, and the route is run again.
+proc unjoined_guides {output} {
+  global block
+  set count 0
+  foreach {line name} [regexp -all -inline -line {DRT-0218\] Guide is not connected to design for net (\S+)} $output] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || ![dict exists $::incremental_guides [$net getName]]} {
+      error "DRT-0218 on $name, whose incremental guides were not kept"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry [dict get $::incremental_guides [$net getName]] {
+      lassign $entry layer via x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "DRT-0218 on [$net getName]: its incremental guides alone"
+    incr ::unjoined_nets
+    incr count
+  }
+  return $count
+}
+set unjoined_nets 0
 proc route_changed_nets {} {
   global block route_options access_retries access_nets
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {tee -variable output [list detailed_route {*}$route_options]} message]} {
       return
     }
+    if {$attempt < 3 && [unjoined_guides $output] > 0} continue
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
     if {[llength $pins] == 0 || $attempt >= 2} {
       error $message
@@ -819,7 +917,9 @@ foreach line $design_repair_lines {
 puts $out "setup_repair_tns_percent $repair_tns"
 puts $out "design_margin_percent $design_margin"
 puts $out "setup_buffering $setup_buffering"
+puts $out "clock_gates_moved $skew_moves"
 puts $out "drivers_isolated $isolated"
+puts $out "drivers_isolated_from_extraction $isolate_extracted"
 puts $out "design_buffers_made_buf_4 $design_buffers_sized"
 puts $out "sram_outputs_buffered $sram_outputs_buffered"
 puts $out "nets_on_old_guides_alone $old_guides_only"
@@ -834,6 +934,7 @@ puts $out "guides_restored_detoured_orphan $restore_stats"
 puts $out "clock_trunk_nets_rerouted $port_trunks"
 puts $out "pin_access_retries $access_retries"
 puts $out "pin_access_nets_rerouted $access_nets"
+puts $out "nets_given_incremental_guides_alone $unjoined_nets"
 puts $out "antenna_rounds $round"
 puts $out "antenna_diodes_added $diodes_added"
 puts $out "router_violations $violations"
