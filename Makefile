@@ -199,13 +199,17 @@ $(B)/9_route.odb: $(B)/route.key
 # own repair_design. On R10's routed database (T10, make signoff resumed at this stage, 12 threads) the
 # sign-off then read setup -0.630 ns against -1.427, hold met at every corner, 8 design-rule misses
 # against 18, and passed DRC, LVS, antennas and routing.
+# Since trials T28 and T29 the stage also moves clock gates whose registers launch setup misses up their own
+# clock path (flow/useful_skew.tcl, ECO_USEFUL_SKEW=0 leaves the tree alone), and takes weak drivers on
+# near-failing paths from the extraction before its repair as well (ECO_ISOLATE_EXTRACTED=0 for the estimate
+# alone).
 ECO_STAGE ?= 1
 .PHONY: eco
 eco: $(B)/9_2_eco.odb
 
 $(B)/eco.key: $(B)/9_route.odb FORCE
 	@echo "eco_stage $(ECO_STAGE)" > $(B)/eco_stage.txt
-	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(B)/9_2_eco.odb: $(B)/eco.key
 	$(if $(filter 1,$(ECO_STAGE)),$(call run,$(OPENROAD) flow/eco.tcl,9_2_eco),cp $(B)/9_route.odb $@)
