@@ -570,7 +570,12 @@ release; on R10's database it leaves setup at -0.630 ns and meets hold (T10,
 not a release). With the ECO script of commit 7c1bf84, run R11 (``make
 signoff`` from a clean checkout, not a release; its sign-off did not finish)
 reads setup -0.389 ns at slow, hold met at every corner and no electrical miss
-in the sign-off's timing groups.
+in the sign-off's timing groups. The ECO stage now also moves clock gates whose
+registers launch setup misses nearer the clock root (useful skew): on R11's
+routed database (trial T29, not a release) the sign-off's timing groups read
+setup -0.190 ns, hold met and no electrical miss. The moved gates' registers
+are clocked up to 0.81 ns early on purpose; port registers stay within 0.5 ns
+of the mean arrival (0.465 ns in T29), which the port budgets count from.
 
 R10's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
 signed off. Slack and electrical are open on their pending rows. DRC, LVS,

@@ -867,8 +867,35 @@ trial (runs/, T22 to T26). Carried through the global-route stage, T24 ends
 there at setup -1.002 ns at slow against -1.706 ns with the H-tree (R11), and
 meets hold at both corners (+0.105 and +0.044 ns) with no overflow. With the
 rebuffer chains that the tree stage's setup repair strings on a few paths taken
-out (``REBUFFER_CHAIN_MIN=5``, trial T26), setup there is -0.909 ns. Neither
-has been routed further.
+out (``REBUFFER_CHAIN_MIN=5``, trial T26), setup there is -0.909 ns. T27
+routes T26 to the end with the ECO stage below (runs/, T27 to T29).
+T27's ECO stage had not finished when these lines were written.
+
+Useful skew in the ECO stage
+----------------------------
+
+The balancing carries every gated branch to the registers' mean arrival, so a
+clock gate's registers get their clock through the pads ahead of the gate.
+After the route, on the extracted timing and before any repair, the ECO stage
+(``flow/useful_skew.tcl``) looks at each clock gate: where its registers launch
+setup misses and every path that they and the gate's enable capture has slack
+to spare, the gate's ``CLK`` pin is moved to a net nearer the root, over
+non-inverting buffers only: the smallest step that covers the worst launched
+miss plus 0.05 ns, or the largest that the captured slack less 0.10 ns allows,
+no farther than 300 um from the gate, no driver past 8 loads, and every port
+register on the gate kept within 0.4 ns of the registers' mean arrival (the
+sign-off allows 0.5 ns). Pads left without loads are taken out, and the hold
+repair mends hold out of the moved branches. The advances are deliberate
+skew: the sign-off's clock skew rises with them.
+
+On R11's routed database 19 gates moved, by 0.12 to 0.81 ns at slow (the
+register file's dead, access, match and deskew gates, three BIST read gates,
+two output target gates and two port gates). With the stage's weak drivers
+also read on the extraction before its repair, the sign-off's timing groups
+read setup -0.190 ns on 14 endpoints against R11's -0.389 ns on 27, hold met
+at every corner, port skew 0.465 ns and clock skew 1.150 ns (trial T29,
+without the port limit; runs/, T27 to T29). The gates of the ports' judge
+have no room: their registers launch and capture the misses alike.
 
 
 Floorplan

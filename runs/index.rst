@@ -347,6 +347,33 @@ compares placements with each other only.
      - 0 at the global route (T24, T26)
      - n/a
      - T24: registers 3.115 to 3.453 ns at slow, mean 3.297 (R11 3.690); T26 (chains out): setup -0.378 after the tree, -0.909 at the global route (R11 -1.706)
+   * - R12
+     - c72677d
+     - ``make signoff`` from a clean checkout, 12 threads; stopped by hand in global placement, since the whole run does not fit a working session on this machine
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no figures
+   * - T28
+     - the ECO stage with useful skew at clock gates, on R11's routed database, 7 threads (runs/, T27 to T29)
+     - ECO, final stage, sign-off's timing groups
+     - -0.365 (sign-off, slow; R11 -0.389)
+     - -1.7
+     - met at every corner, +0.018 fast
+     - 0
+     - 0 router violations, 0 antenna nets after 2 antenna rounds
+     - 19 clock gates moved; electrical and clocks pass (port skew 0.467, clock skew 1.151)
+   * - T29
+     - T28 with weak drivers read on the extraction as well, 7 threads (runs/, T27 to T29)
+     - ECO, final stage, sign-off's timing groups
+     - -0.190 (sign-off, slow)
+     - -1.2
+     - met at every corner, +0.019 fast
+     - 0
+     - 0 router violations, 0 antenna nets after 2 antenna rounds
+     - electrical and clocks pass (port skew 0.465, clock skew 1.150); 14 endpoints, calendar 2's ``A_DIN[36]`` and the ports' judge
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -390,6 +417,9 @@ Records:
 - *T22 to T26: a clock trunk laid from the floorplan*, what sets the tree's
   insertion, and five trunk trials on R11's placement, after the tree stage and
   two of them at the global route.
+- *T27 to T29: useful skew in the ECO stage, and the trunk routed to the end*,
+  R11's worst paths read by cause, the ECO stage's clock-gate moves and weak
+  drivers from the extraction, and the floorplan trunk through the ECO stage.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R10 (byte for

@@ -19,17 +19,11 @@ and 9 a capacitance limit. The release bars (`--release`) fail on the same
 two groups. Every own check passes. Every figure below is R10's unless its
 row names another run; R10 repeats R9 and R7 byte for byte.
 
-Since release 1.0, `make signoff` runs the ECO stage on the routed database,
-with the script that trial T21 judged (setup -0.389 ns at slow, hold met, no
-slew or capacitance miss, in the flow's reading of its extraction on R10's
-routed database; not signed off). signoff/pending now holds only the slack
-row. A clock trunk laid from the floorplan can be built with
-`CLOCK_TRUNK=1` (trials T22 to T26, judged after the tree and at the global
-route; off by default).
-R11 is `make signoff` from a clean checkout of 7c1bf84 with
-that script: its flow ran in one piece to the GDS and the hand-off views,
-every stage up to the detailed route repeating R10's figures and the ECO
-stage T21's. On its database the sign-off's timing groups, run with
+Since release 1.0, `make signoff` runs the ECO stage on the routed
+database. R11 is `make signoff` from a clean checkout of 7c1bf84 with that
+stage (T21's script): its flow ran in one piece to the GDS and the hand-off
+views, every stage up to the detailed route repeating R10's figures and the
+ECO stage T21's. On its database the sign-off's timing groups, run with
 `--only parasitics,slack,electrical,clocks` in a folder of their own, read
 setup -0.389 ns at slow (27 endpoints, in `func` and `mbist`), hold met at
 every corner (+0.021 ns at fast), no slew, capacitance or fanout miss, and
@@ -38,6 +32,22 @@ pass the clock checks (port skew 0.452 ns, clock skew 0.812 ns, insertion
 passed 26 groups, IR among them (VDD 9.91 mV), with slack OPEN, when it was
 stopped unfinished at 20:57 as the working session's time ran out, before
 DRC, record and the own checks: R11 has no verdict (runs/, R11).
+
+Since R11 the ECO stage moves clock gates whose registers launch setup misses
+up their own clock path (useful skew, `flow/useful_skew.tcl`) and buffers the
+weak drivers that the extraction before its repair shows as well as those of
+its estimate. Trial T29 ran that stage on R11's routed database (7 threads,
+not a `make signoff` run; the port-register limit that this commit adds to
+the skew step was not in it): the sign-off's timing groups read setup -0.190
+ns at slow on 14 endpoints (R11: -0.389 on 27), hold met at every corner
+(+0.019 ns at fast), electrical 28 of 28 and the clock checks passing (port
+skew 0.465 ns; clock skew 1.150 ns, since the moved gates' registers are
+early on purpose). T27 routes the floorplan trunk (`CLOCK_TRUNK=1`, off by
+default) to the end with the same ECO stage (runs/, T27 to T29).
+T27's ECO stage had not finished when these lines were written.
+No `make signoff` has run at this commit: on this machine the flow takes
+about four hours and the whole sign-off about three more, beyond a working
+session (R12 was started and stopped in global placement for that reason).
 
 ![dornie_tmx final layout of run R10](runs/layout_final.png)
 
@@ -68,7 +78,7 @@ picture`).
 | routed timing, flow's extraction at the sign-off's factors | | setup -1.427 ns at slow (TNS -81.9), hold +0.062 ns slow and -0.069 ns fast | R10, `final_timing.txt` |
 | ECO stage | | left out of R10's `make signoff` (release 1.0, `ECO_STAGE=0`). On the routed database of R7, R9 and R10 its repair reaches -0.439 ns on its estimates; with the incremental route's own guides its reroute read -13.725 ns (T3), -14.192 without its moves across the column's edge (T5) and -11.070 with the route's layer adjustments at 0 (T6), since nets that cross the mouth of channel 2 again were sent round the calendars; on the guides of the nets they came from, -3.265 ns (T7, through its own fanout buffers); with those buffers taken out, -0.630 ns, hold met and 0 router violations (T9) | trials T3 and T5 to T9 |
 | sign-off with the ECO stage | setup and hold met; Liberty's limits | setup -0.630 ns at slow (`func`, `mbist`, 84 endpoints, TNS -10.5, calendar 6's BIST compare into `u_mbist.fail_mask[6]`); hold met at every corner (+0.034 ns); 1 slew miss (calendar 5's `A_BIST_MEN`, 0.858 ns) and 7 capacitance misses (SRAM `A_DOUT` pins, up to 79.8 fF); DRC, LVS, antennas, routing and every own check pass; `record` fails, since the run did not write runs/signoff.csv and its setup differs from R10's | T10: R10's build resumed at the ECO stage, 12 threads, `make signoff ECO_STAGE=1 SIGNOFF_FLAGS=` |
-| ECO script of this commit, trial | | setup -0.389 ns at slow (TNS -2.6, 21 endpoints, `g_port[1].u_port.last_expired`), hold +0.160 ns slow and +0.021 ns fast, 0 slew and 0 capacitance misses, 0 router violations, in the flow's reading of its extraction; not signed off, and not yet run inside `make signoff` from a clean checkout | T21: the ECO stage alone on R10's routed database, 7 threads (runs/, T12 to T21) |
+| ECO script of this commit, trial | setup and hold met; Liberty's limits | sign-off's timing groups: setup -0.190 ns at slow (`func`, `mbist`, 14 endpoints, 1.195 ns in all, output 2's `insert_cycle[0]` to calendar 2's `A_DIN[36]`, then the ports' judge arithmetic); hold met (+0.115 slow, +0.059 typical, +0.019 fast); electrical 28 of 28; clocks pass (port skew 0.465 ns, clock skew 1.150 ns, insertion 3.40 ns, clock slew 123.4 ps); 19 clock gates moved 0.12 to 0.81 ns earlier, 276 weak drivers buffered, 0 router violations. Useful skew alone (T28): -0.365 ns on 15 endpoints. Not in a `make signoff` run; without this commit's port-register limit on the skew step | T29 (T28): the ECO stage alone on R11's routed database, 7 threads, then the final stage and `signoff run --only parasitics,slack,electrical,clocks` (runs/, T27 to T29) |
 | routed timing, sign-off | setup and hold met in every mode and corner | setup -1.427 ns at slow (`func`, `mbist`, 344 endpoints, TNS -81.6); hold -0.012 ns at slow, -0.011 ns typical, -0.069 ns fast (17 endpoints) | R10 sign-off |
 | routed timing, limits and clocks, sign-off, with the ECO stage | setup and hold met; Liberty's limits; port registers within 0.5 ns | setup -0.389 ns at slow (`func`, `mbist`, 27 of 28,896 endpoints, 2.605 ns in all, `u_regfile.cfg_dead[1]` to `g_port[1].u_port.last_expired`); hold met at every corner (+0.021 ns fast, +0.082 typical, +0.160 slow); electrical 28 of 28 items pass; clocks pass: port skew 0.452 ns, clock skew 0.812 ns, insertion 3.41 ns at slow, clock slew 123 ps; parasitics pass | R11 (commit 7c1bf84), `signoff run --only parasitics,slack,electrical,clocks` on its database, a folder of its own |
 | electrical limits, sign-off | Liberty's slew, capacitance and fanout | 9 slew, 9 capacitance and 0 fanout misses at slow, all on SRAM pins; worst calendar 5's `A_BIST_MEN` at 1.502 ns against 0.595, calendar 6's `A_DOUT[21]` at 90.7 fF against 64 | R10, same run |
@@ -141,8 +151,16 @@ Open (signoff/pending holds a row for slack only):
   (runs/, T12 to T21). R11, `make signoff` from a clean checkout with
   that script, gives the same figures, and the sign-off's slack group on its
   database reads setup -0.389 ns (27 endpoints, `u_regfile.cfg_dead[1]` to
-  `g_port[1].u_port.last_expired`) and hold met at every corner; that is
-  the best of five attempts, and the slack row gives it.
+  `g_port[1].u_port.last_expired`) and hold met at every corner.
+  R11's worst launches came late through padding ahead of their clock gates,
+  and its BIST compare path kept weak drivers that the stage's estimate
+  judged clear. The ECO stage of this commit moves such gates up their clock
+  path and reads weak drivers on the extraction too: trial T29 on R11's
+  routed database reads setup -0.190 ns at sign-off (14 endpoints), the best
+  of six attempts, which the slack row gives. What is left is the ports'
+  judge arithmetic, whose paths start and end behind the same port clock
+  gates (32-bit carry chains that the area mapping left as ripple chains),
+  and calendar 2's and 5's merged `A_DIN` inputs (runs/, T27 to T29).
 - Electrical: release 1.0 (R10) has 9 slew and 9 capacitance misses at
   slow, all on SRAM pins, since its run left the ECO stage out. The worst,
   calendar 5's `A_BIST_MEN`, is one of 13 nets that the global route sends
