@@ -869,7 +869,12 @@ meets hold at both corners (+0.105 and +0.044 ns) with no overflow. With the
 rebuffer chains that the tree stage's setup repair strings on a few paths taken
 out (``REBUFFER_CHAIN_MIN=5``, trial T26), setup there is -0.909 ns. T27
 routes T26 to the end with the ECO stage below (runs/, T27 to T29).
-T27's ECO stage had not finished when these lines were written.
+Through the detailed route (0 violations) and the ECO stage below, the
+sign-off's timing groups read setup -0.144 ns on 10 endpoints, hold met
+(+0.002 ns at fast) and no electrical miss (T27). The sign-off measures insertion 3.10 ns at slow, clock
+skew 0.763 ns with the ECO stage's moved gates, port registers at most 0.286 ns
+from the mean and a clock slew of 143.5 ps at typical, against 3.41, 0.812,
+0.452 ns and 122.6 ps with the H-tree (R11).
 
 Useful skew in the ECO stage
 ----------------------------

@@ -374,6 +374,15 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets after 2 antenna rounds
      - electrical and clocks pass (port skew 0.465, clock skew 1.150); 14 endpoints, calendar 2's ``A_DIN[36]`` and the ports' judge
+   * - T27
+     - T26's trunk (``CLOCK_TRUNK=1 REBUFFER_CHAIN_MIN=5``) on R11's placement through the ECO stage of T29 with the port limit, 3, 8, 10 and 8 threads (runs/, T27 to T29)
+     - tree to final stage, sign-off's timing groups
+     - -0.144 (sign-off, slow)
+     - -0.7
+     - met at every corner, +0.002 fast
+     - 0
+     - 0 router violations, 0 antenna nets after the ECO's 3 antenna rounds
+     - electrical passes; clocks pass (insertion 3.10, clock skew 0.763, port skew 0.286, clock slew 143.5 ps); 10 endpoints, the ports' judge
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

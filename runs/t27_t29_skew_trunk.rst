@@ -185,5 +185,58 @@ guides and the incremental ones that the stage keeps near moved pins did not
 join. The stage now gives such a net its incremental guides alone and routes
 again.
 
-T27's second ECO run was in its antenna rounds when this record was
-written; it has no ECO or sign-off figures here.
+The second ECO run (8 threads, 5,369 s) used the ECO script of the commit
+that adds this record, port-register limit and DRT-0218 retry included, and
+needed no retry.
+
+- On the extraction before the ECO: setup -1.385 ns at slow (TNS -68.1;
+  R11 -1.427 and -81.9), hold +0.052 ns slow and -0.008 ns fast.
+- 18 clock gates moved, by 0.128 to 0.788 ns (registers' mean arrival 3.252
+  ns at slow); 273 weak drivers buffered, 65 of them from the extraction;
+  627 cells added, 163 resized, 18 removed, 1,802 nets rerouted, 3 antenna
+  rounds with 44 diodes, 0 router violations, 0 antenna nets.
+- The repair's estimate: setup -0.059 ns (R11's stage: -0.439).
+- The flow's reading of its extraction: setup -0.144 ns at slow (TNS
+  -0.691), hold +0.040 ns slow and +0.002 ns fast. The worst endpoints are
+  the ports' ``last_expired`` (ports 3, 2, 10, 5) and accept gates' enables
+  (ports 3, 5, 9), and ``u_mbist.fail_mask[5]`` (-0.076 ns).
+
+The sign-off's timing groups on T27's final database (02:35 onwards):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - R11
+     - T29
+     - T27
+   * - setup at slow, ``func`` and ``mbist``
+     - -0.389 ns, 27 endpoints, 2.605 ns in all
+     - -0.190 ns, 14 endpoints, 1.195 ns in all
+     - -0.144 ns, 10 endpoints, 0.691 ns in all; port 3's ``last_time[2]``
+       to its ``last_expired``
+   * - hold, slow / typical / fast
+     - +0.160 / +0.082 / +0.021 ns
+     - +0.115 / +0.059 / +0.019 ns
+     - +0.040 / +0.020 / +0.002 ns
+   * - electrical
+     - 28 of 28
+     - 28 of 28
+     - 28 of 28
+   * - clocks
+     - pass
+     - pass
+     - pass: port skew 0.286 ns, clock skew 0.763 ns, insertion
+       3.10 ns, clock slew 143.5 ps (the limit at typical is 150)
+
+T27's misses are the ports' judge (``last_expired`` of ports 3, 2, 10 and
+5, the accept and refuse gates' enables of ports 3, 5 and 9,
+``difference_to_judged[31]`` of port 1) and ``u_mbist.fail_mask[5]``
+(-0.076 ns). Its hold at fast, +0.002 ns on a scan hop into output 5's
+overflow counter, leaves no margin.
+
+The trunk with this ECO stage is the best setup of any run so far, but it
+is a trial at 3, 8 and 10 threads on R11's placement, and ``make signoff``
+still builds the tree builder's H-tree (``CLOCK_TRUNK ?= 0``): making the
+trunk the default calls for a whole run from a clean checkout, which does
+not fit a working session on this machine.

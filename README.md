@@ -44,7 +44,13 @@ ns at slow on 14 endpoints (R11: -0.389 on 27), hold met at every corner
 skew 0.465 ns; clock skew 1.150 ns, since the moved gates' registers are
 early on purpose). T27 routes the floorplan trunk (`CLOCK_TRUNK=1`, off by
 default) to the end with the same ECO stage (runs/, T27 to T29).
-T27's ECO stage had not finished when these lines were written.
+T27 (T26's trunk, REBUFFER_CHAIN_MIN=5, through the detailed route and this
+commit's ECO stage on R11's placement, 3 to 10 threads) reads setup -0.144 ns
+on 10 endpoints and hold +0.002 ns at fast in the sign-off's timing groups,
+electrical 28 of 28; the clock checks pass with insertion 3.10 ns, clock skew 0.763 ns
+(moved gates included), port skew 0.286 ns and clock slew 143.5 ps
+(R11: 3.41, 0.812, 0.452 ns, 122.6 ps). The trunk stays off by default, since
+making it the default calls for a whole run from a clean checkout.
 No `make signoff` has run at this commit: on this machine the flow takes
 about four hours and the whole sign-off about three more, beyond a working
 session (R12 was started and stopped in global placement for that reason).
@@ -71,7 +77,7 @@ picture`).
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
 | after the clock tree, flow's view | | setup -0.249 ns at slow; hold -0.073 ns slow, -0.076 ns fast after 3,292 hold buffers (R3: 4,365) | R10, `cts_timing.txt` |
 | `clk` arrival at the registers, after the tree | skew 0.3 ns aimed at, port registers within 0.5 ns of the mean | 3.17 to 3.55 ns at slow, port registers at most 0.185 ns from the mean | R10, `cts_branches_balanced.txt` |
-| `clk` arrival with a floorplan trunk, trial | insertion about 2 ns and skew 0.3 ns aimed at | 3.115 to 3.453 ns at slow at the tree stage's end (mean 3.297; R10 and R11: 3.522 to 3.880, mean 3.690), port registers at most 0.110 ns from the mean, 2,571 hold buffers (R10: 3,292); setup -0.771 ns on a chain of 50 buffers that the stage's repair strung on one path (R10: -0.249); at the global route's end setup -1.002 ns (R10 and R11: -1.706), hold +0.105 ns slow and +0.044 fast, overflow 0; with the rebuffer chains taken out (T26) -0.378 ns after the tree and -0.909 ns at the global route's end | T24 and T26: the tree and global-route stages alone with `CLOCK_TRUNK=1` on R11's placement, 3 threads (runs/, T22 to T26) |
+| `clk` arrival with a floorplan trunk, trial | insertion about 2 ns and skew 0.3 ns aimed at | 3.115 to 3.453 ns at slow at the tree stage's end (mean 3.297; R10 and R11: 3.522 to 3.880, mean 3.690), port registers at most 0.110 ns from the mean, 2,571 hold buffers (R10: 3,292); setup -0.771 ns on a chain of 50 buffers that the stage's repair strung on one path (R10: -0.249); at the global route's end setup -1.002 ns (R10 and R11: -1.706), hold +0.105 ns slow and +0.044 fast, overflow 0; with the rebuffer chains taken out (T26) -0.378 ns after the tree and -0.909 ns at the global route's end; T26 routed through this commit's ECO stage (T27), sign-off's timing groups: setup -0.144 ns, hold +0.002 ns at fast, insertion 3.10 ns, clock skew 0.763 ns, port skew 0.286 ns, clock slew 143.5 ps | T24 and T26: the tree and global-route stages alone with `CLOCK_TRUNK=1` on R11's placement, 3 threads (runs/, T22 to T26); T27: T26 through the final stage, 3 to 10 threads (runs/, T27 to T29) |
 | global route overflow | none | 0, and no congested cell after the repair's incremental route | R10 |
 | repair on the global route, sign-off's capacitance factors | | before: setup -1.070 ns at slow, hold -0.384 ns slow and -0.394 ns fast; after: -0.784, +0.125, -0.009; after the incremental route and legalization: setup -1.706 ns (`u_history.record[38]`) | R10, `groute_repair.txt`, `groute_timing.txt` |
 | detailed route | no violations | 0 violations and 0 antenna nets after 3 antenna rounds | R10 |
@@ -156,8 +162,9 @@ Open (signoff/pending holds a row for slack only):
   and its BIST compare path kept weak drivers that the stage's estimate
   judged clear. The ECO stage of this commit moves such gates up their clock
   path and reads weak drivers on the extraction too: trial T29 on R11's
-  routed database reads setup -0.190 ns at sign-off (14 endpoints), the best
-  of six attempts, which the slack row gives. What is left is the ports'
+  routed database reads setup -0.190 ns at sign-off (14 endpoints), and the
+  floorplan trunk with that stage (T27, not the default tree) -0.144 ns (10
+  endpoints), the best of seven attempts; the slack row gives both. What is left is the ports'
   judge arithmetic, whose paths start and end behind the same port clock
   gates (32-bit carry chains that the area mapping left as ripple chains),
   and calendar 2's and 5's merged `A_DIN` inputs (runs/, T27 to T29).
@@ -182,7 +189,9 @@ Open (signoff/pending holds a row for slack only):
   global route, it ends there at setup -1.002 ns against R11's -1.706, with
   hold met at both corners and no overflow; with the tree stage's rebuffer
   chains taken out (T26) -0.909 ns, hold +0.007 ns slow and -0.005 ns fast.
-  Neither is in `make signoff`, and neither has been routed further. The rest of the
+  Neither is in `make signoff`. T27 routes T26 to the end with this commit's
+  ECO stage: setup -0.144 ns and hold +0.002 ns at fast at sign-off (runs/,
+  T27 to T29). The rest of the
   insertion is the trunk's 1.8 to 2 ns to the far corner on the placement
   estimate, gated trees over registers 700 um apart, and the column passes
   after the tree's repair (0.36 to 0.40 ns in every trial). The sign-off's
