@@ -6,6 +6,9 @@
     "rtl/tmx_clock_gate.sv",
     "rtl/tmx_counter.sv",
     "rtl/tmx_adder.sv",
+    "rtl/tmx_add_sub.sv",
+    "rtl/tmx_less.sv",
+    "rtl/tmx_expiry.sv",
     "rtl/tmx_sram.sv",
     "rtl/tmx_vector_stage.sv",
     "rtl/tmx_timebase.sv",

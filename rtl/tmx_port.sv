@@ -50,16 +50,6 @@ module tmx_port #(
     end
   endfunction
 
-  // Sum of three operands with one carry-save level ahead of a single carry chain, plus one. It keeps a
-  // second carry chain out of the deskew stage, where the deskew add and a difference share one cycle.
-  function automatic logic [31:0] add_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum   = a ^ b ^ c;
-    carry = (a & b) | (a & c) | (b & c);
-    add_three = sum + {carry[30:0], 1'b1};
-  endfunction
-
   // Records are {time[31:0], code[7:0], seq[7:0]}
   logic        transfer;
   logic        input_valid;
@@ -171,10 +161,11 @@ module tmx_port #(
   // JUDGE
   logic [25:0] now_before;
   logic [25:0] cycle_difference;
-  logic [31:0] last_difference;
   logic [31:0] candidate_time;
   logic [7:0]  candidate_code;
-  logic [31:0] expiry_difference;
+  logic        expiry_reached;
+  logic        judged_below_dead;
+  logic        last_below_dead;
   logic [31:0] last_time;
   logic        last_valid;
   logic        last_expired;
@@ -186,13 +177,42 @@ module tmx_port #(
   logic        judge;
   logic [7:0]  targets;
   logic [3:0]  reason;
+  logic [31:0] difference_to_judged;
+  logic [31:0] difference_to_last;
+  logic        judged_became_last;
 
   assign candidate_time = deskewed_record[47:16];
   assign candidate_code = deskewed_record[15:8];
 
-  assign is_late   = $signed(cycle_difference) < $signed({10'd0, cfg_lead});
-  assign is_beyond = $signed(cycle_difference) > $signed({10'd0, cfg_horizon});
-  assign is_dead   = last_valid & ($signed(last_difference) < $signed({16'd0, cfg_dead}));
+  // Each signed comparison is a unit of its own (tmx_less): mapped inside the port, they became ripple
+  // chains on the worst paths into the accept and refuse clock gates at sign-off (trial T27).
+  tmx_less #(.WIDTH(26)) u_late (
+    .a    (cycle_difference),
+    .b    ({10'd0, cfg_lead}),
+    .less (is_late)
+  );
+
+  tmx_less #(.WIDTH(26)) u_beyond (
+    .a    ({10'd0, cfg_horizon}),
+    .b    (cycle_difference),
+    .less (is_beyond)
+  );
+
+  // Both registered differences are compared, and the choice between them is made after the comparison,
+  // so that no multiplexer stands in front of a carry chain.
+  tmx_less #(.WIDTH(32)) u_judged_dead (
+    .a    (difference_to_judged),
+    .b    ({16'd0, cfg_dead}),
+    .less (judged_below_dead)
+  );
+
+  tmx_less #(.WIDTH(32)) u_last_dead (
+    .a    (difference_to_last),
+    .b    ({16'd0, cfg_dead}),
+    .less (last_below_dead)
+  );
+
+  assign is_dead = last_valid & (judged_became_last ? judged_below_dead : last_below_dead);
 
   for (genvar k = 0; k < 8; k++) begin : g_route
     logic [7:0] match_value;
@@ -286,9 +306,17 @@ module tmx_port #(
 
   // Subtracting a whole number of cycles leaves the fine step alone, so bits [31:6] of this sum are the
   // deskewed cycle minus now_ahead.
+  // The deskewed time less now_ahead, and the differences below, are units of their own (tmx_add_sub): one
+  // carry-save level ahead of a single carry chain keeps a second chain out of the deskew stage, where the
+  // deskew add and a difference share one cycle.
   logic [31:0] time_to_now;
 
-  assign time_to_now = add_three(input_time, deskew, {~now_ahead, 6'h3f});
+  tmx_add_sub u_time_to_now (
+    .a      (input_time),
+    .b      (deskew),
+    .c      ({now_ahead, 6'd0}),
+    .result (time_to_now)
+  );
 
   always_ff @(posedge clk) begin
     if (input_leave) begin
@@ -300,17 +328,28 @@ module tmx_port #(
 
   // Both differences are registered and chosen after the register. A choice ahead of the register would let
   // synthesis share one subtractor behind a multiplexer and put the accept decision back in front of it.
-  logic [31:0] difference_to_judged;
-  logic [31:0] difference_to_last;
-  logic        judged_became_last;
+  logic [31:0] next_difference_to_judged;
+  logic [31:0] next_difference_to_last;
+
+  tmx_add_sub u_judged_difference (
+    .a      (input_time),
+    .b      (deskew),
+    .c      (candidate_time),
+    .result (next_difference_to_judged)
+  );
+
+  tmx_add_sub u_last_difference (
+    .a      (input_time),
+    .b      (deskew),
+    .c      (last_time),
+    .result (next_difference_to_last)
+  );
 
   always_ff @(posedge deskewed_clock) begin
-    difference_to_judged <= add_three(input_time, deskew, ~candidate_time);
-    difference_to_last <= add_three(input_time, deskew, ~last_time);
-    judged_became_last <= record_accepted;
+    difference_to_judged <= next_difference_to_judged;
+    difference_to_last   <= next_difference_to_last;
+    judged_became_last   <= record_accepted;
   end
-
-  assign last_difference = judged_became_last ? difference_to_judged : difference_to_last;
 
   // The counter gates also open during reset, so the counters clear from any start state in simulation
   // even when the synchronized reset never falls. The last accepted time shares the accept counter's clock.
@@ -331,13 +370,20 @@ module tmx_port #(
   // LAST ACCEPTED TIME
   // Expiry is registered and acts one cycle later. An expired time lies more than DEAD before any time that
   // is not late, so the extra cycle shows only where the difference wraps, 2^25 cycles on.
-  assign expiry_difference = {now_next, 6'd0} - last_time;
+  // The subtraction and its comparison are a unit of their own (tmx_expiry): mapped inside the port, both
+  // became ripple chains, the worst path at sign-off (trial T27, last_time to last_expired, -0.144 ns).
+  tmx_expiry u_expiry (
+    .now     ({now_next, 6'd0}),
+    .since   (last_time),
+    .limit   (cfg_dead),
+    .reached (expiry_reached)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_expired <= 1'b0;
     end else begin
-      last_expired <= ~record_accepted & ($signed(expiry_difference) >= $signed({16'd0, cfg_dead}));
+      last_expired <= ~record_accepted & expiry_reached;
     end
   end
 
