@@ -159,16 +159,18 @@ route: $(B)/9_route.odb
 final: $(B)/10_final.odb
 gds: $(B)/10_final.gds
 
-# CLOCK_TRUNK=1 lays the trunk of clk from the floorplan (flow/clock_trunk.tcl) and lets the tree builder
-# lay only the leaf trees below its taps and the clock gates. Judged after the tree and at the global route
-# only (trials on R11's placement, runs/, T22 to T26): it is off by default, and make signoff builds the
-# tree builder's H-tree over the whole die as R10 did. CLOCK_GATE_CLONE_MIN gives a clock gate a clone in each
-# further tap group that holds at least that many of its registers.
+# CLOCK_TRUNK=1 (the default) lays the trunk of clk from the floorplan (flow/clock_trunk.tcl) and lets the
+# tree builder lay only the leaf trees below its taps and the clock gates. On R11's placement, routed to
+# the end with the ECO stage (trial T27, runs/), it gave insertion 3.10 ns against 3.41, port skew 0.286 ns
+# against 0.452 and setup -0.144 ns against -0.389 at sign-off, so it is the default from run R13 on;
+# CLOCK_TRUNK=0 builds the tree builder's H-tree over the whole die as R10 and R11 did.
+# CLOCK_GATE_CLONE_MIN gives a clock gate a clone in each further tap group that holds at least that many
+# of its registers.
 # REBUFFER_CHAIN_MIN above 0 takes chains of that many rebuffer cells out after the tree stage's setup
-# repairs (trial T26); off by default.
-CLOCK_TRUNK ?= 0
+# repairs (trials T26 and T27, with the trunk); 0 leaves them.
+CLOCK_TRUNK ?= 1
 CLOCK_GATE_CLONE_MIN ?= 1000000
-REBUFFER_CHAIN_MIN ?= 0
+REBUFFER_CHAIN_MIN ?= 5
 export CLOCK_TRUNK CLOCK_GATE_CLONE_MIN REBUFFER_CHAIN_MIN
 
 $(B)/cts.key: $(B)/7_place.odb $(B)/kit/$(SRAM)_fast_1p32V_m55C.lib FORCE

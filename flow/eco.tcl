@@ -233,9 +233,11 @@ if {!$setup_buffering} {
 repair_timing {*}$setup_options
 lap repair_setup
 
-# Hold is repaired with 50 ps to spare, since the changed nets are timed on estimates and sign-off's
-# extraction differs from the kit's rules.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# Hold is repaired with 80 ps to spare, since the changed nets are timed on estimates and sign-off's
+# extraction differs from the kit's rules. At 50 ps, trial T27's sign-off read +0.002 ns at fast on a scan
+# hop (u_regfile.output_word_held[7][7] to output 5's overflow counter, SCD), an endpoint that the stage
+# had read above its margin and left alone.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 lap repair_hold
 lappend slacks {*}[corner_slacks estimated_after_repair]
