@@ -21,28 +21,24 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 3:2 with its long side east-west. The core is inset by room for the pins and the supply taps,
-# and holds the cells with scan flops and the ten macros at 52% utilization.
-set utilization 0.52
+# The die is frozen at the outline of the RTL freeze, 2619.54 x 1746.36 um (462 rows of 3.78 um, 3:2 with its
+# long side east-west), the specification's die area limit. It was sized then from the synthesized cells
+# with scan flops and the ten macros at 52% utilization of the core; a later netlist finds its room inside
+# it, and the floorplan check holds utilization to 52 +-2%. The core is inset by room for the pins and the
+# supply taps.
 set row 3.78
 set site 0.48
 set margin_x [expr {36 * $site}]
 set margin_y [expr {5 * $row}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {462 * $row}]
+set width [expr {1.5 * $height}]
 
-# (1.5 h - 2 mx)(h - 2 my) = core area, solved for the die height h
-set b [expr {3.0 * $margin_y + 2.0 * $margin_x}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set height [expr {($b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
-set height [expr {round($height / (2 * $row)) * 2 * $row}]
-
-# The core must also hold the calendar column, the band under it and a history bank, whatever the cell area.
+# The core must also hold the calendar column, the band under it and a history bank.
 set macro_height [expr {double([[[ord::get_db] findMaster $sram] getHeight]) / $dbu}]
 set stack [expr {9 * $macro_height + 4 * $calendar_channel + 3 * $calendar_back_gap + $logger_band}]
 if {$height < $stack + 2 * $margin_y} {
-  set height [expr {ceil(($stack + 2 * $margin_y) / (2 * $row)) * 2 * $row}]
+  error [format "the frozen die height %.2f um cannot hold the calendar stack of %.2f um" $height $stack]
 }
-set width [expr {1.5 * $height}]
 
 # The calendar column is flush with the east core edge, so the core's width leaves the column's west edge on the site grid.
 set macro_width [expr {double([[[ord::get_db] findMaster $sram] getWidth]) / $dbu}]
