@@ -75,6 +75,17 @@ Units
    * - ``tmx_adder``
      - ``u_deskew_adder`` in each port
      - 32-bit deskew add
+   * - ``tmx_add_sub``
+     - ``u_time_to_now``, ``u_judged_difference``, ``u_last_difference`` in
+       each port
+     - ``a + b - c`` in 32 bits: one carry-save level and one carry chain
+   * - ``tmx_less``
+     - ``u_late``, ``u_beyond``, ``u_judged_dead``, ``u_last_dead`` in each
+       port
+     - signed comparison ``a < b``
+   * - ``tmx_expiry``
+     - ``u_expiry`` in each port
+     - whether the signed difference ``now - since`` is at least a limit
    * - ``tmx_counter``
      - two in each port, four in each output, ``u_missed_counter`` in the
        history
@@ -279,6 +290,18 @@ same cycle when that record is accepted. The ports and the outputs compare
 against their own register copies of ``now``, one cycle old, so the wire from
 the timebase has a cycle of its own. No record is judged in the flush cycle,
 the one cycle in which a copy does not equal ``now - 1``.
+
+Each of these subtractions and comparisons is a unit of its own
+(``tmx_add_sub``, ``tmx_less``, ``tmx_expiry``), as the deskew add is
+(``tmx_adder``). Synthesis maps each unit for its own best delay and then
+recovers area on every path shorter than the unit's longest, so that inside
+the port the carry chains became ripple chains; they were the worst paths at
+sign-off (trial T27: ``last_time`` to ``last_expired`` -0.144 ns, and the
+enables of the accept and refuse clock gates). The dead-time test compares
+both registered differences with ``DEAD`` and chooses between the two results,
+so that no multiplexer stands ahead of a carry chain. The port computes what
+it computed before: ``scripts/port_equiv.sh`` proves it against the port of
+commit a509223 with Yosys's equivalence passes (runs/, R13).
 
 
 Lead and the write bound
@@ -838,9 +861,10 @@ the clock gates' own trees span up to two channels; and padding carries the
 latest branch to every register, about 1.3 ns of pad and delay buffers on the
 median register's path.
 
-A trunk laid from the floorplan can replace the tree builder's upper levels
-(``CLOCK_TRUNK=1``, ``flow/clock_trunk.tcl``; off by default, so that
-``make signoff`` builds the tree above):
+A trunk laid from the floorplan replaces the tree builder's upper levels
+(``CLOCK_TRUNK=1``, ``flow/clock_trunk.tcl``; the default from run R13 on,
+with ``REBUFFER_CHAIN_MIN=5``; ``CLOCK_TRUNK=0`` builds the tree above, as R10
+and R11 did):
 
 - The registers, each gate's registers at their own places, are split into
   tap groups: one for each of the four channels and the band under the
@@ -906,8 +930,11 @@ have no room: their registers launch and capture the misses alike.
 Floorplan
 =========
 
-The outline is a 3:2 rectangle, long side east-west, sized so that the
-synthesized cell area with scan flops plus the ten macros fills 52% of the core.
+The outline is a 3:2 rectangle, long side east-west, sized at the RTL freeze
+so that the synthesized cell area with scan flops plus the ten macros filled
+52% of the core. It is frozen there, at the specification's die area limit
+(2,619.54 by 1,746.36 um): the floorplan draws that die whatever the netlist,
+and the floorplan check holds utilization to 52 +-2%.
 
 - Each macro is 784.48 by 118.78 um, 93,180 um2, so the ten take 931,800 um2.
 - The plan estimated the cells at about 0.9 mm2: about 10,500 scan flops of
@@ -918,6 +945,11 @@ synthesized cell area with scan flops plus the ten macros fills 52% of the core.
   take 0.86 mm2 and 54,169 other cells 0.49 mm2 (section Sizes). The core is
   then (1.357 + 0.932) / 0.52 = 4.40 mm2. On rows and sites the floorplan makes
   it 2,584.80 by 1,708.56 um (51.8%), in a die of 2,619.54 by 1,746.36 um.
+- With the judge arithmetic as units of their own, R13's synthesis gives
+  1,436,976 um2 after scan replacement (77,583 cells), 53.6% of the same core.
+  R13's first start, at the old sizing, drew a die of 2,664.90 by 1,776.60 um,
+  over the limit, and was stopped at placement; the outline has been fixed
+  since (runs/, R13).
 
 .. code-block:: text
 
@@ -1261,3 +1293,11 @@ estimate, and is meant as a ceiling. The corrected size is above it: 67,772
 cells after scan replacement and 70,572 as synthesized (R3). The sign-off's size
 check reads the setting as a planned size and passes up to 1.5 times it
 (96,000), so it does not flag this (R3: 67,770 cells, buffers and ties aside).
+
+The judge arithmetic became units of their own after R11 (section Judge). Each
+port then synthesizes to 4,015 to 4,023 cells instead of 3,276, since each
+unit maps its carry chain for speed rather than as a ripple chain: 79,714
+cells as synthesized and 77,583 after scan replacement, with the same 13,611
+flip-flops (R13's synthesis, commit 3ad42c8; ``scripts/unit_cells.py``). The
+other units are as in the table. That is 21% over the ``cells`` setting and
+below the size check's 96,000.

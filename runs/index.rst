@@ -383,6 +383,24 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets after the ECO's 3 antenna rounds
      - electrical passes; clocks pass (insertion 3.10, clock skew 0.763, port skew 0.286, clock slew 143.5 ps); 10 endpoints, the ports' judge
+   * - R13, first start
+     - 4b465d9
+     - ``make signoff`` from a clean checkout, 12 threads; stopped by hand in global placement, since the floorplan drew a die over the specification's limit (runs/, R13)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79,724 cells synthesized, die 2,664.90 x 1,776.60 um
+   * - R13
+     - 3ad42c8
+     - ``make signoff`` from a clean checkout, 12 threads, the judge units and the trunk by default (runs/, R13)
+     - running
+     - running
+     - running
+     - running
+     - running
+     - 77,583 cells after scan replacement, 1,436,976 um2, 53.6% at the floorplan
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -429,6 +447,9 @@ Records:
 - *T27 to T29: useful skew in the ECO stage, and the trunk routed to the end*,
   R11's worst paths read by cause, the ECO stage's clock-gate moves and weak
   drivers from the extraction, and the floorplan trunk through the ECO stage.
+- *R13: the judge arithmetic as units of their own, trunk by default*, T27's
+  misses read by cause, the RTL change and its equivalence proof, the ECO
+  hold margin, the frozen outline, and the run.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R10 (byte for

@@ -36,24 +36,33 @@ DRC, record and the own checks: R11 has no verdict (runs/, R11).
 Since R11 the ECO stage moves clock gates whose registers launch setup misses
 up their own clock path (useful skew, `flow/useful_skew.tcl`) and buffers the
 weak drivers that the extraction before its repair shows as well as those of
-its estimate. Trial T29 ran that stage on R11's routed database (7 threads,
-not a `make signoff` run; the port-register limit that this commit adds to
-the skew step was not in it): the sign-off's timing groups read setup -0.190
-ns at slow on 14 endpoints (R11: -0.389 on 27), hold met at every corner
-(+0.019 ns at fast), electrical 28 of 28 and the clock checks passing (port
-skew 0.465 ns; clock skew 1.150 ns, since the moved gates' registers are
-early on purpose). T27 routes the floorplan trunk (`CLOCK_TRUNK=1`, off by
-default) to the end with the same ECO stage (runs/, T27 to T29).
-T27 (T26's trunk, REBUFFER_CHAIN_MIN=5, through the detailed route and this
-commit's ECO stage on R11's placement, 3 to 10 threads) reads setup -0.144 ns
-on 10 endpoints and hold +0.002 ns at fast in the sign-off's timing groups,
-electrical 28 of 28; the clock checks pass with insertion 3.10 ns, clock skew 0.763 ns
-(moved gates included), port skew 0.286 ns and clock slew 143.5 ps
-(R11: 3.41, 0.812, 0.452 ns, 122.6 ps). The trunk stays off by default, since
-making it the default calls for a whole run from a clean checkout.
-No `make signoff` has run at this commit: on this machine the flow takes
-about four hours and the whole sign-off about three more, beyond a working
-session (R12 was started and stopped in global placement for that reason).
+its estimate. On R11's routed database (trial T29, not a `make signoff` run)
+the sign-off's timing groups then read setup -0.190 ns at slow on 14
+endpoints (R11: -0.389 on 27) and hold met at every corner. With the floorplan
+trunk (`CLOCK_TRUNK=1`, trial T27, on R11's placement through this ECO stage)
+they read setup -0.144 ns on 10 endpoints, hold +0.002 ns at fast, electrical
+28 of 28, and the clock checks pass with insertion 3.10 ns, clock skew 0.763
+ns, port skew 0.286 ns and clock slew 143.5 ps (R11: 3.41, 0.812, 0.452 ns,
+122.6 ps) (runs/, T27 to T29).
+
+T27's misses are the ports' judge arithmetic: 32-bit subtractions and
+comparisons that the area mapping left as ripple chains inside the port
+(`last_time` to `last_expired` -0.144 ns, the accept and refuse gates'
+enables -0.128 ns). Commit 253aed4 makes them units of their own
+(`tmx_add_sub`, `tmx_less`, `tmx_expiry`), as the deskew add already was; the
+port computes what it did before (`scripts/port_equiv.sh`, 1,314 of 1,314
+equivalence cells proven against a509223), and on its own, without wires,
+its worst arrival falls from 4.22 to 3.52 ns. The floorplan trunk is now the
+default, the ECO stage repairs hold to 80 ps instead of 50 (T27 read +0.002
+ns at fast), and the floorplan draws the frozen outline whatever the
+netlist's area, since the larger ports would otherwise have grown the die past
+the specification's limit (runs/, R13).
+
+R13 is `make signoff` from a clean checkout of 3ad42c8 with all of this, at
+12 threads, started at the first minute of a working session. It has no
+verdict at this commit: on this machine the flow takes about four and a half
+hours and the whole sign-off about two more, beyond the six hours in which a
+session lands its work (runs/, R13, gives the stages it had reached).
 
 ![dornie_tmx final layout of run R10](runs/layout_final.png)
 
@@ -71,7 +80,7 @@ picture`).
 | bench runs | all pass | 12 of 12 | R10 sign-off, `bench` |
 | coverage, lines and branches | 90% | 100% and 100% (654 lines, 239 branches), 9 of 341 points excluded with reasons | R10 sign-off, `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | R10 sign-off, `mutants` |
-| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes | R10 synthesis and sign-off |
+| cells | the specification's ceiling of 64,000 (twice the first estimate) | 67,772 standard cells after scan replacement; the size check passes. With the judge units: 77,583 (the size check allows 96,000) | R10 synthesis and sign-off; R13 synthesis |
 | die | at most 4,574,700 um2 | 2619.54 x 1746.36 um, 4,574,660 um2 | R10 sign-off |
 | utilization at floorplan | 52% | 51.8% | P11 |
 | setup WNS, slow corner, placed | no worse than -0.35 ns | -0.119 ns | P11 |
@@ -189,9 +198,10 @@ Open (signoff/pending holds a row for slack only):
   global route, it ends there at setup -1.002 ns against R11's -1.706, with
   hold met at both corners and no overflow; with the tree stage's rebuffer
   chains taken out (T26) -0.909 ns, hold +0.007 ns slow and -0.005 ns fast.
-  Neither is in `make signoff`. T27 routes T26 to the end with this commit's
-  ECO stage: setup -0.144 ns and hold +0.002 ns at fast at sign-off (runs/,
-  T27 to T29). The rest of the
+  T27 routes T26 to the end with the ECO stage: setup -0.144 ns and hold
+  +0.002 ns at fast at sign-off (runs/, T27 to T29). The trunk with
+  `REBUFFER_CHAIN_MIN=5` is the default from R13 on (`CLOCK_TRUNK=0` gives
+  the H-tree of R10 and R11); no whole run has finished with it. The rest of the
   insertion is the trunk's 1.8 to 2 ns to the far corner on the placement
   estimate, gated trees over registers 700 um apart, and the column passes
   after the tree's repair (0.36 to 0.40 ns in every trial). The sign-off's
@@ -214,21 +224,35 @@ port (about 2,000 cells a port), the 48-bit 12-to-1 select of each crossbar
 column, the register file's read path and the BIST's compare registers were
 not counted (doc/spec.rst, section Sizes, gives the table by unit, made by
 `scripts/unit_cells.py`). The specification's `cells` setting of 64,000 is a
-ceiling at twice the first estimate. The netlist is 6% over it, and the
-sign-off's size check, which allows 1.5 times the setting, passes.
+ceiling at twice the first estimate. That netlist (R3 to R11) is 6% over it,
+and the sign-off's size check, which allows 1.5 times the setting, passes.
+With the judge arithmetic as units of their own each port maps to about 4,020
+cells instead of 3,276: R13's synthesis gives 79,714 cells, 77,583 after scan
+replacement (21% over the setting, below the check's 96,000), and 1,436,976
+um2, 53.6% of the frozen core.
 
 ## RTL freeze
 
 The RTL is frozen at commit 72ba9d9. From there an RTL change needs a reason
-from a report, a review or a failing test. One change has been made: the
-port's 32-bit deskew add became a unit of its own (`tmx_adder`, commit e829860),
-since the area mapping left it a ripple chain inside the port, P10's worst placed
-path at -0.439 ns (runs/, R1). It changes no function; bench, coverage and
-mutants pass on it.
+from a report, a review or a failing test. Two changes have been made, both
+for the same cause, and neither changes a function:
 
-At 52% utilization the synthesized area (1,357,235 um2 of standard cells and
-931,805 um2 of SRAM) gives a die of 2619.54 x 1746.36 um with a core of
-2584.80 x 1708.56 um. The specification holds the die to that outline.
+- the port's 32-bit deskew add became a unit of its own (`tmx_adder`, commit
+  e829860), since the area mapping left it a ripple chain inside the port,
+  P10's worst placed path at -0.439 ns (runs/, R1); bench, coverage and
+  mutants pass on it;
+- the judge's subtractions and comparisons became units of their own
+  (`tmx_add_sub`, `tmx_less`, `tmx_expiry`, commit 253aed4), since they were
+  the worst paths at sign-off in trial T27 (runs/, R13). `scripts/port_equiv.sh
+  a509223` proves the port equivalent to the one before (Yosys's equivalence
+  passes; it fails on a port that reads 15 bits of `DEAD`), and lock, design
+  and bench pass on it; coverage and mutants run in R13's sign-off.
+
+At 52% utilization the synthesized area of the frozen RTL (1,357,235 um2 of
+standard cells and 931,805 um2 of SRAM) gave a die of 2619.54 x 1746.36 um
+with a core of 2584.80 x 1708.56 um. The specification holds the die to that
+outline, and the floorplan draws it whatever the netlist's area (53.6% with
+R13's netlist).
 
 ## Running
 
@@ -242,7 +266,7 @@ that a rebuild gives the same database.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks; the ECO stage runs unless `ECO_STAGE=0`, which builds release 1.0's database; `ECO_USEFUL_SKEW=0` leaves its clock-gate moves out and `ECO_ISOLATE_EXTRACTED=0` its weak drivers from the extraction |
+| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks; the ECO stage runs unless `ECO_STAGE=0`, which builds release 1.0's database; `ECO_USEFUL_SKEW=0` leaves its clock-gate moves out and `ECO_ISOLATE_EXTRACTED=0` its weak drivers from the extraction; `CLOCK_TRUNK=0` builds the tree builder's H-tree in place of the floorplan trunk |
 | `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing; run it after that sign-off, since two side by side need more memory than 47 GB leaves with anything else running |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
