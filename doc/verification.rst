@@ -537,6 +537,18 @@ ports 6, 7 and 10 (``routing``) and port 8 (``sync``) were caught.
        reset holds ``hold`` is high through ``sweep_busy`` whatever this
        register holds.
 
+On the RTL with the judge arithmetic as units of their own (commit 253aed4,
+``signoff run --only coverage,mutants -j 2`` on that RTL; CI on commit
+a028d13 passed the same groups) the draw changes with the design: it caught 28 of 30 (93.3%) and 18
+of 20 (90%), with three control mutants proved equivalent. Three of its
+mutants fall in the new units and are caught: a partial carry of
+``u_last_difference`` (``+test=workload``), ``u_expiry.reached`` inverted and
+``u_judged_dead.less`` stuck at 0 (both ``+test=dead``). Its survivors are the
+draw's numbers 16 (``sram_addr[3]`` inverted at calendar 7, mutant 13 above),
+23 and 98 (``transport_valid``, 22 and 98 above) and 96; mutant 29 above is
+not drawn. Coverage on it passes with 9 of 338 points excluded, for the
+reasons above (R13's first function checks; runs/, R13).
+
 The five open survivors stay listed until a test observes them. With
 ``transport_valid`` and ``macros_taken_last`` left without reset in a copy of
 the RTL, all twelve runs passed from a start of zeros, of ones and of random
