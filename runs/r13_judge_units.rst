@@ -143,3 +143,47 @@ R13
 
 ``make signoff`` from a clean checkout of 3ad42c8 with an empty build folder,
 12 threads, started at 03:58.
+
+Stages, with the flow's own reports (slow corner unless named; R11 and T27
+are on R11's placement, whose netlist is the port without the units):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R13
+     - R11
+     - T27 (T26 to the global route)
+   * - synthesis
+     - 235 s; 79,714 cells, 77,583 after scan replacement, 1,436,976 um2
+     - 166 s; 70,572 cells, 67,772 after scan, 1,357,235 um2
+     - R11's
+   * - floorplan
+     - 2,619.54 x 1,746.36 um die, 53.6%
+     - the same die, 51.8%
+     - R11's
+   * - placement (global and detailed)
+     - 432 s and 1,043 s
+     - 355 s and 911 s
+     - R11's
+   * - tree stage, placement parasitics
+     - 1,020 s; setup -0.114 ns (TNS -0.48), hold -0.119 ns slow and -0.034
+       fast before the global route's repair; registers' mean arrival 3.448
+       ns slow, 1.628 fast; port registers at most 0.202 ns from the mean;
+       2,942 hold buffers
+     - 709 s; setup -0.249 ns (TNS -2.76), hold -0.073 and -0.076 ns; mean
+       arrival 3.690 ns
+     - setup -0.378 ns (TNS -3.79), hold -0.074 and -0.042 ns
+   * - global route, its parasitics
+     - 2,694 s; overflow 0; setup -0.457 ns (TNS -30.4), hold -0.003 ns slow
+       and +0.013 fast
+     - 4,565 s; overflow 0; setup -1.706 ns (TNS -151.1), hold +0.125 and
+       -0.010 ns
+     - overflow 0; setup -0.909 ns (TNS -150.0), hold +0.007 and -0.005 ns
+
+At the global route R13's worst endpoints are no longer the judge's: output
+0's ``insert_accepted`` (-0.457 ns), port 0's accept-gate enable (-0.442),
+the register file's ``ack_rdata`` (-0.441), output 7's ``trig_fine``, the
+history's ``record[38]`` and column 0's ``out_rec``, all within 0.1 ns of each
+other; on R11 and T27 the setup figure there came 1.3 and 0.8 ns better once
+the routes were extracted at sign-off.
