@@ -187,3 +187,49 @@ the register file's ``ack_rdata`` (-0.441), output 7's ``trig_fine``, the
 history's ``record[38]`` and column 0's ``out_rec``, all within 0.1 ns of each
 other; on R11 and T27 the setup figure there came 1.3 and 0.8 ns better once
 the routes were extracted at sign-off.
+
+The detailed route took 6,797 s (R11 5,488): 0 router violations, and 1
+antenna net left after three antenna rounds, which the ECO stage's round
+cleared, as in T27.
+
+The ECO stage (2,548 s; R11 2,339) read the routes extracted at the start at
+setup -1.412 ns (TNS -57.3; R11 -1.427 and -81.9, T27 -1.385 and -68.1), hold
++0.002 ns slow and -0.030 fast. It moved 5 clock gates for useful skew (T27:
+18), isolated 287 weak drivers (75 of them read on the extraction), buffered
+71 SRAM outputs, added 1,314 cells and resized 101, repaired hold to 80 ps,
+rerouted 2,866 nets with 0 router violations and added 37 diodes in one
+antenna round, leaving none. Its own extraction at the end reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - R13
+     - T27
+     - R11
+   * - slow
+     - setup -0.122 ns, TNS -0.308, 6 endpoints; hold +0.155 ns
+     - setup -0.144, TNS -0.691; hold +0.040
+     - setup -0.389, TNS -2.608; hold +0.160
+   * - fast
+     - hold +0.047 ns
+     - hold +0.002
+     - hold +0.021
+
+No path of the judge is among R13's misses. They are output 1's
+``trig_fine[2]`` (-0.122 ns) and ``trig_code[2]`` (-0.019), column 5's and 6's
+``out_rec`` (-0.101, -0.040, -0.008), and BIST's ``read_word[44]`` of macro 7
+(-0.018); their paths were not yet read by cause when this record was written.
+
+R13's sign-off (``signoff run -j 8 --record`` inside ``make signoff``, started
+at 08:23) had reported these groups when this record was written at 09:00:
+lock, design, size, structure, equiv, placement, crossings, antenna, bench
+(16 of 16), grid, coverage, macros, routing, gatesim, power, parasitics,
+electrical (28 of 28) and corners pass; slack is OPEN on its row with 61 of
+63 items passing: setup -0.1222 ns at slow in ``func`` and ``mbist``,
+``u_timebase.now[0]`` to output 1's ``trig_fine[2]``, 6 of 28,897 endpoints,
+0.308 ns in all, the flow's own figure to the picosecond. Hold is met at every
+corner: +0.155 ns slow, +0.119 typical, +0.047 fast (T27: +0.002 at fast).
+The clock, DRC, LVS, IR and remaining groups, the record and the own checks
+were still running; the run was left to finish, and its verdict is not in
+this commit.

@@ -59,10 +59,18 @@ netlist's area, since the larger ports would otherwise have grown the die past
 the specification's limit (runs/, R13).
 
 R13 is `make signoff` from a clean checkout of 3ad42c8 with all of this, at
-12 threads, started at the first minute of a working session. It has no
-verdict at this commit: on this machine the flow takes about four and a half
-hours and the whole sign-off about two more, beyond the six hours in which a
-session lands its work (runs/, R13, gives the stages it had reached).
+12 threads, started at 03:58. Its flow ran in one piece to the GDS and the
+hand-off views in 4 hours 25 minutes: global route with no overflow and setup
+-0.457 ns there (R11: -1.706), detailed route and ECO stage with 0 router
+violations and 0 antenna nets. Its sign-off, started at 08:23, had by 09:00
+passed 18 groups, electrical (28 of 28) and bench among them, and reported
+slack OPEN on its row: setup -0.122 ns at slow on 6 of 28,897 endpoints
+(0.308 ns in all; `u_timebase.now[0]` to output 1's `trig_fine[2]`, and the
+columns' `out_rec`), none of them in the judge, and hold met at every corner
+(+0.047 ns at fast). The clock, DRC, LVS and IR groups, the record and the own
+checks were still running when this commit was made, so R13 has no verdict
+in this commit; it was left running (runs/, R13). The slack row in
+signoff/pending now gives R13's figures.
 
 ![dornie_tmx final layout of run R10](runs/layout_final.png)
 
@@ -177,6 +185,11 @@ Open (signoff/pending holds a row for slack only):
   judge arithmetic, whose paths start and end behind the same port clock
   gates (32-bit carry chains that the area mapping left as ripple chains),
   and calendar 2's and 5's merged `A_DIN` inputs (runs/, T27 to T29).
+  With the judge arithmetic as units of their own and the trunk by default,
+  R13's sign-off reads setup -0.122 ns on 6 endpoints (output 1's
+  `trig_fine` and `trig_code`, columns 5 and 6's `out_rec`, a BIST read
+  register), none in the judge, and hold met at every corner, the best of
+  eight attempts (runs/, R13).
 - Electrical: release 1.0 (R10) has 9 slew and 9 capacitance misses at
   slow, all on SRAM pins, since its run left the ECO stage out. The worst,
   calendar 5's `A_BIST_MEN`, is one of 13 nets that the global route sends
