@@ -394,12 +394,12 @@ compares placements with each other only.
      - 79,724 cells synthesized, die 2,664.90 x 1,776.60 um
    * - R13
      - 3ad42c8
-     - ``make signoff`` from a clean checkout, 12 threads, the judge units and the trunk by default; flow to GDS and hand-off views in one piece; sign-off still running at 09:00 (runs/, R13)
+     - ``make signoff`` from a clean checkout, 12 threads, the judge units and the trunk by default; flow to GDS and hand-off views in one piece; sign-off still running at 08:56 (runs/, R13)
      - -0.122 (sign-off's slack group, slow; global route -0.457)
      - -0.3
      - met at every corner, +0.047 fast
      - 0
-     - 0 router violations, 0 antenna nets; sign-off DRC not finished at 09:00
+     - 0 router violations, 0 antenna nets; sign-off DRC not finished at 08:56
      - 77,583 cells after scan replacement, 1,436,976 um2, 53.6% at the floorplan; electrical passes; 6 endpoints, output 1's ``trig_fine`` and the columns' ``out_rec``, none in the judge
    * - F1
      - 9f822ce

@@ -222,7 +222,7 @@ No path of the judge is among R13's misses. They are output 1's
 (-0.018); their paths were not yet read by cause when this record was written.
 
 R13's sign-off (``signoff run -j 8 --record`` inside ``make signoff``, started
-at 08:23) had reported these groups when this record was written at 09:00:
+at 08:23) had reported these groups when this record was written at 08:56:
 lock, design, size, structure, equiv, placement, crossings, antenna, bench
 (16 of 16), grid, coverage, macros, routing, gatesim, power, parasitics,
 electrical (28 of 28) and corners pass; slack is OPEN on its row with 61 of

@@ -62,7 +62,7 @@ R13 is `make signoff` from a clean checkout of 3ad42c8 with all of this, at
 12 threads, started at 03:58. Its flow ran in one piece to the GDS and the
 hand-off views in 4 hours 25 minutes: global route with no overflow and setup
 -0.457 ns there (R11: -1.706), detailed route and ECO stage with 0 router
-violations and 0 antenna nets. Its sign-off, started at 08:23, had by 09:00
+violations and 0 antenna nets. Its sign-off, started at 08:23, had by 08:56
 passed 18 groups, electrical (28 of 28) and bench among them, and reported
 slack OPEN on its row: setup -0.122 ns at slow on 6 of 28,897 endpoints
 (0.308 ns in all; `u_timebase.now[0]` to output 1's `trig_fine[2]`, and the
