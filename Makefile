@@ -205,18 +205,27 @@ $(B)/9_route.odb: $(B)/route.key
 # clock path (flow/useful_skew.tcl, ECO_USEFUL_SKEW=0 leaves the tree alone), and takes weak drivers on
 # near-failing paths from the extraction before its repair as well (ECO_ISOLATE_EXTRACTED=0 for the estimate
 # alone).
+# The stage runs a second round on the extraction of the first (flow/eco_extracted.tcl): sizing for setup,
+# and a buffer beside the far registers of a clock leaf whose wire rounds their clock edge. On R13 round 1
+# left setup -0.122 ns on 6 endpoints and 172.5 ps of clock-pin slew at typical on port 1's deskewed leaf.
 ECO_STAGE ?= 1
 .PHONY: eco
-eco: $(B)/9_2_eco.odb
+eco: $(B)/9_3_eco.odb
 
 $(B)/eco.key: $(B)/9_route.odb FORCE
 	@echo "eco_stage $(ECO_STAGE)" > $(B)/eco_stage.txt
-	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/eco_repair.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(B)/9_2_eco.odb: $(B)/eco.key
-	$(if $(filter 1,$(ECO_STAGE)),$(call run,$(OPENROAD) flow/eco.tcl,9_2_eco),cp $(B)/9_route.odb $@)
+	$(if $(filter 1,$(ECO_STAGE)),$(call run,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,9_2_eco),cp $(B)/9_route.odb $@)
 
-$(B)/final.key: $(B)/9_2_eco.odb FORCE
+$(B)/eco_extracted.key: $(B)/9_2_eco.odb FORCE
+	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/eco_extracted.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(B)/9_3_eco.odb: $(B)/eco_extracted.key
+	$(if $(filter 1,$(ECO_STAGE)),$(call run,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,9_3_eco),cp $(B)/9_2_eco.odb $@)
+
+$(B)/final.key: $(B)/9_3_eco.odb FORCE
 	$(call key,$< flow/finish.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(B)/10_final.odb: $(B)/final.key

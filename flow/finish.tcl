@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/kit.tcl
 source flow/corners.tcl
 
-read_db $build/9_2_eco.odb
+read_db $build/9_3_eco.odb
 set rc_factors 1
 source flow/rc.tcl
 read_clocked_constraints
