@@ -926,6 +926,33 @@ at every corner, port skew 0.465 ns and clock skew 1.150 ns (trial T29,
 without the port limit; runs/, T27 to T29). The gates of the ports' judge
 have no room: their registers launch and capture the misses alike.
 
+Second ECO round on the extraction
+----------------------------------
+
+The ECO stage's repair times the nets that it changes without wire, and its
+isolating buffers go in after that repair, so what it leaves shows only on the
+extraction at its end. A second round (``ECO_ROUND=2``,
+``flow/eco_extracted.tcl``) reads the first round's database, extracts it, and
+repairs with every net on extracted parasitics: setup by sizing and pin swaps
+alone (0.03 ns margin), hold with the first round's 80 ps, and clock leaves
+whose wire rounds the edge at their far registers. Each register clock pin
+over 0.17 ns at slow, with the pins of its leaf within 100 um that are over
+too, is moved to a ``buf_8`` at their centre, which the leaf then drives.
+The tree stage's leaf level of a gated tree spans that tree's registers
+wherever placement put them; on R13 port 1's deskewed leaf drove five
+registers up to 520 um apart, and its far pins read 172.5 ps at typical
+against the sign-off's 150 ps with 41 ps at the driver. The limit of 0.17 ns
+at slow holds typical under about 136 ps, since the pins read 1.25 to 1.33
+times their typical slew at slow.
+
+In R14 the second round moved 14 pins to 11 leaf buffers, sized up 8 cells
+and added 92 hold buffers, and the sign-off reads setup +0.005 ns at slow,
+hold +0.034 ns at fast and a highest clock-pin slew under 150 ps at typical
+(144.0 ps on the flow's own typical SPEF), against R13's -0.122 ns, +0.047 ns
+and 172.5 ps (runs/, R14). The leaves themselves are the tree stage's: a leaf
+clustering that holds the registers of a gated tree to a diameter would mend
+the cause before the route, and has not been tried.
+
 
 Floorplan
 =========

@@ -394,13 +394,31 @@ compares placements with each other only.
      - 79,724 cells synthesized, die 2,664.90 x 1,776.60 um
    * - R13
      - 3ad42c8
-     - ``make signoff`` from a clean checkout, 12 threads, the judge units and the trunk by default; flow to GDS and hand-off views in one piece; sign-off still running at 08:56 (runs/, R13)
+     - ``make signoff`` from a clean checkout, 12 threads, the judge units and the trunk by default; flow to GDS and hand-off views in one piece; the session ended during its sign-off's DRC, so it has no verdict (runs/, R13)
      - -0.122 (sign-off's slack group, slow; global route -0.457)
      - -0.3
      - met at every corner, +0.047 fast
      - 0
-     - 0 router violations, 0 antenna nets; sign-off DRC not finished at 08:56
-     - 77,583 cells after scan replacement, 1,436,976 um2, 53.6% at the floorplan; electrical passes; 6 endpoints, output 1's ``trig_fine`` and the columns' ``out_rec``, none in the judge
+     - 0 router violations, 0 antenna nets; sign-off DRC not finished
+     - 77,583 cells after scan replacement, 1,436,976 um2, 53.6% at the floorplan; electrical, IR and LVS pass; clocks fail on clock-pin slew at typical, 172.5 ps on port 1's deskewed leaf; 6 setup endpoints, output 1's ``trig_fine`` and the columns' ``out_rec``, none in the judge
+   * - T30
+     - 801510d
+     - ECO round 2 (``ECO_ROUND=2``) by hand on R13's ``9_2_eco.odb``, 6 threads (runs/, R14)
+     - +0.005 (round 2's extraction, slow)
+     - 0.0
+     - met, +0.034 fast
+     - n/a
+     - 0 router violations, 0 antenna nets
+     - 11 clock leaf buffers for 14 pins over 0.17 ns at slow, 8 cells sized up, 92 hold buffers
+   * - R14
+     - 801510d
+     - ``make signoff`` from a clean checkout, 12 threads, build folder a copy of R13's flow folder, so make ran from the ECO stage on (round 1 byte for byte R13's); flow to GDS and hand-off views in one piece (runs/, R14)
+     - +0.005 (sign-off, slow)
+     - 0.0
+     - met at every corner, +0.034 fast
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off DRC still running at 12:40
+     - slack and clocks pass at sign-off (clock slew at typical under 150 ps); its only failing item is the stale slack row of signoff/pending; verdict not in this commit
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -450,6 +468,9 @@ Records:
 - *R13: the judge arithmetic as units of their own, trunk by default*, T27's
   misses read by cause, the RTL change and its equivalence proof, the ECO
   hold margin, the frozen outline, and the run.
+- *R14: a second ECO round on the extraction of the first*, R13's setup
+  misses and clock slew read by cause, the ECO stage's round 2, trial T30, and
+  the run.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R10 (byte for

@@ -233,3 +233,12 @@ corner: +0.155 ns slow, +0.119 typical, +0.047 fast (T27: +0.002 at fast).
 The clock, DRC, LVS, IR and remaining groups, the record and the own checks
 were still running; the run was left to finish, and its verdict is not in
 this commit.
+
+What R13's sign-off reported later, read from its log before the working
+session ended: IR (2 of 2), LVS (10 of 10), rtl, exceptions, constrained, sdc
+and mutants pass; clocks fail 21 of 24: clock-pin slew at typical 172.53 ps
+against 150 on 4 of 13,611 pins, port 1's ``deskewed_record[15]`` in
+``func``, ``scan_shift`` and ``mbist``. The session ended while DRC was
+running, so R13 has no DRC result, no verdict and no own checks, and it wrote
+no runs/signoff.csv. Its paths and its clock slew are read by cause in the
+record of R14, which carries R13's database on.

@@ -67,14 +67,30 @@ passed 18 groups, electrical (28 of 28) and bench among them, and reported
 slack OPEN on its row: setup -0.122 ns at slow on 6 of 28,897 endpoints
 (0.308 ns in all; `u_timebase.now[0]` to output 1's `trig_fine[2]`, and the
 columns' `out_rec`), none of them in the judge, and hold met at every corner
-(+0.047 ns at fast). The clock, DRC, LVS and IR groups, the record and the own
-checks were still running when this commit was made, so R13 has no verdict
-in this commit; it was left running (runs/, R13). The slack row in
-signoff/pending now gives R13's figures.
+(+0.047 ns at fast). It went on to pass IR and LVS and to fail the clock
+group on clock-pin slew at typical (172.5 ps against 150, port 1's deskewed
+leaf), and the working session ended while its DRC ran: R13 has no verdict
+(runs/, R13).
 
-![dornie_tmx final layout of run R10](runs/layout_final.png)
+R14 is `make signoff` from a clean checkout of 801510d, 12 threads, started at
+10:09 with its build folder a copy of R13's flow folder, so that make, whose
+stage keys hash each stage's inputs, ran from the ECO stage on; the ECO
+stage's first round repeated R13's byte for byte. 801510d gives the ECO stage
+a second round on the first round's extraction (`flow/eco_extracted.tcl`):
+setup by sizing, hold, and a `buf_8` beside the far registers of each clock
+leaf whose wire rounds their edge. R13's worst paths ran through drivers that
+the first round had timed without wire (its own isolating `buf_4` on
+`u_timebase.now[0]` drove 428 fF), and port 1's deskewed leaf drove five
+registers up to 520 um apart (runs/, R14). In R14's sign-off every timing
+item passes: setup +0.005 ns at slow (column 6's `out_rec[9]`), hold +0.034
+ns at fast, and the clock group 24 of 24. With 26 groups passed, the slack
+group failed on one item alone, the pending row that no longer names a
+failure; this commit removes signoff/pending. R14's DRC and record were still
+running when this commit was made, and its own checks had not started.
 
-The picture shows R10's final database, byte for byte R9's (grey: cells; blue outlines: the eight
+![dornie_tmx final layout of run R14](runs/layout_final.png)
+
+The picture shows R14's final database (grey: cells; blue outlines: the eight
 calendars in four facing pairs in the east column and the two history banks on
 the south edge; pink and blue stripes: TopMetal1 straps; red marks: the ten
 TopMetal2 supply taps). It is drawn by the layout picture scripts (`make
@@ -148,7 +164,8 @@ Closed:
 - Current density: worst 72.1% of the allowed density (R3: 104.5%).
 - Hand-off: views, pin order and the hand-off check pass.
 
-Open (signoff/pending holds a row for slack only):
+Open (on R10, release 1.0; signoff/pending held a row for slack only, and
+since R14 the project has no pending row):
 
 - Slack (`dornie_tmx:slack:*`): setup -1.427 ns at slow, on
   `u_history.pointer[0]` to `u_history.record[38]`, where a `nand2_2` at the
@@ -189,7 +206,12 @@ Open (signoff/pending holds a row for slack only):
   R13's sign-off reads setup -0.122 ns on 6 endpoints (output 1's
   `trig_fine` and `trig_code`, columns 5 and 6's `out_rec`, a BIST read
   register), none in the judge, and hold met at every corner, the best of
-  eight attempts (runs/, R13).
+  eight attempts (runs/, R13). With the ECO stage's second round on the
+  extraction, R14's sign-off passes every timing item: setup +0.005 ns at
+  slow, hold +0.034 ns at fast (runs/, R14). The margin is 5 ps, and the
+  final stage's own report, which takes the port budgets' mean arrival
+  before its parasitics, reads -0.145 ns on port paths; it is not yet read
+  why it differs from the ECO stage's extraction there.
 - Electrical: release 1.0 (R10) has 9 slew and 9 capacitance misses at
   slow, all on SRAM pins, since its run left the ECO stage out. The worst,
   calendar 5's `A_BIST_MEN`, is one of 13 nets that the global route sends
@@ -279,7 +301,7 @@ that a rebuild gives the same database.
 | --- | --- |
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan check |
 | `make place` | the flow through detailed placement with the placed timing reports |
-| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks; the ECO stage runs unless `ECO_STAGE=0`, which builds release 1.0's database; `ECO_USEFUL_SKEW=0` leaves its clock-gate moves out and `ECO_ISOLATE_EXTRACTED=0` its weak drivers from the extraction; `CLOCK_TRUNK=0` builds the tree builder's H-tree in place of the floorplan trunk |
+| `make signoff` | the flow to GDS and the hand-off views, the whole sign-off with `--record` (it writes runs/signoff.csv), and the project's own checks; the ECO stage runs unless `ECO_STAGE=0`, which builds release 1.0's database; `ECO_USEFUL_SKEW=0` leaves its clock-gate moves out and `ECO_ISOLATE_EXTRACTED=0` its weak drivers from the extraction; `ECO_CLOCK_SLEW` (0.17 ns at slow) sets where its second round buffers a clock leaf; `CLOCK_TRUNK=0` builds the tree builder's H-tree in place of the floorplan trunk |
 | `make release-check` | the sign-off with the release bars (`--release`) on the database that `make signoff` built, in build/signoff/release; it builds nothing; run it after that sign-off, since two side by side need more memory than 47 GB leaves with anything else running |
 | `make handoff` | LEF, Liberty and SPEF at three corners, netlist, GDS and the SDC of each mode, in build/flow/handoff/ |
 | `make handoff-check` | loads the hand-off views in OpenROAD: the block's netlist with its parasitics and `func` constraints, and a top that holds the block from its LEF and Liberty |
