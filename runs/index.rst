@@ -417,8 +417,8 @@ compares placements with each other only.
      - 0.0
      - met at every corner, +0.034 fast
      - 0
-     - 0 router violations, 0 antenna nets; sign-off DRC still running at 12:40
-     - slack and clocks pass at sign-off (clock slew at typical under 150 ps); its only failing item is the stale slack row of signoff/pending; verdict not in this commit
+     - 0 router violations, 0 antenna nets; DRC passes
+     - SIGNOFF FAIL, 28 groups passed; its one failing item is the slack row of signoff/pending, under which nothing fails any more; clock slew 144.0 ps at typical, clock skew 0.863 ns, insertion 3.613 ns; every own check passes
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

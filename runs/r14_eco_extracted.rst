@@ -134,18 +134,41 @@ Sign-off
 ========
 
 R14's sign-off (``signoff run -j 8 --record`` inside ``make signoff``,
-started at 11:35) had reported these groups when this record was written at
-12:40: lock, design, size, structure, equiv, bench (16 of 16), placement,
-crossings, antenna, coverage, grid, macros, parasitics, electrical (28 of
-28), corners, power, LVS (10 of 10), IR (2 of 2), routing, gatesim (24 of
-24), rtl, mutants, exceptions, clocks (24 of 24), constrained and sdc pass.
-Slack fails on one item alone: every timing item passes, and the check says
-that nothing fails under the pending row ``dornie_tmx:slack:*`` any more, so
-the row must go. Setup is +0.005 ns at slow in ``func`` and ``mbist``
-(column 6's ``after_last[0]`` to ``out_rec[9]``), +1.320 at typical and
-+1.917 at fast; hold +0.170 ns slow, +0.104 typical, +0.034 fast; in
-``scan_shift`` setup +2.785 ns and the same hold. DRC and the record were
-still running, and the own checks had not started.
+started at 11:35) ended at 13:25 with ``SIGNOFF FAIL dornie_tmx (not signed
+off): 28 passed; failed: slack``. The one failing item is the pending row:
+every timing item of the slack group passes, and the check says that nothing
+fails under the row ``dornie_tmx:slack:*`` any more, so the row must go.
+
+- Passed: lock, design, size, structure, equiv, bench (16 of 16), placement,
+  crossings, antenna, coverage, grid, macros, parasitics, electrical (28 of
+  28), corners, power, LVS (10 of 10), IR (2 of 2), routing, gatesim (24 of
+  24), rtl, mutants, exceptions, clocks (24 of 24), constrained, sdc, DRC (3
+  of 3, 6,571 s) and goals.
+- Slack: setup +0.005 ns at slow in ``func`` and ``mbist`` (column 6's
+  ``after_last[0]`` to ``out_rec[9]``), +1.320 at typical, +1.917 at fast;
+  hold +0.170 ns slow, +0.104 typical, +0.034 fast; in ``scan_shift`` setup
+  +2.785 ns and the same hold.
+- Clocks: clock-pin slew 144.0 ps at typical (R13 172.5), mean insertion
+  3.613 ns at slow, clock skew 0.863 ns, port registers at most 0.304 ns from
+  the mean.
+- IR 9.16 mV (0.76%) on VDD at peak; power 177.0 mW.
+- Not applicable: frozen, rebuilt, levels, faults and record (the run wrote
+  runs/signoff.csv, committed with this record).
+
+The own checks in the same ``make signoff`` all pass: scan shift (18 of 18
+chains, longest 797), the four-state reset simulation on RTL and netlist,
+BIST on the final netlist (clean run, and the stuck cell planted in macro 5
+gave ``mbist_fail`` with fail mask 0000100000), current density (worst 70.3%
+of the allowed density, a Metal4 VDD segment beside the south tap at x
+1,954.7 um), the drop report (VDD 9.16 mV, VSS 8.81 mV at peak; at 1.25
+times peak the block drops 11.45 mV, which leaves 12.55 mV of the 2% to the
+chip grid), clock trunk width (9 of 9 trunk nets), the clock report
+(insertion 3.176 to 4.039 ns at slow, skew 0.863 ns; 1.287 to 1.728 ns at
+fast; utilization 67.25% with macros, 58.49% without), the clock at the port
+registers (1,077, at most 0.303 ns from the mean at slow, 0.116 at fast),
+the pin order, the floorplan rules (utilization 53.6%) and the hand-off
+check. ``make signoff`` exited with status 1 for the sign-off's FAIL alone.
 
 The commit after this run removes signoff/pending, whose slack row was its
-only row: nothing is left open on a pending row.
+only row: nothing is left open on a pending row. A sign-off of that commit
+on R14's database is run R15.

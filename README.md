@@ -9,7 +9,14 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-The design is **not signed off**. Release 1.0 is commit 65c660c (tag `v1.0`),
+The design is **not signed off**. The latest run, R14 (commit 801510d,
+figures of this README's R14 paragraph and runs/, R14), passes 28 sign-off
+groups, every timing item (setup +0.005 ns at slow, hold +0.034 ns at fast)
+and every own check; its sign-off failed only on a pending row that no longer
+named a failure, which commit bd4d462 removes. A whole sign-off without that
+row has not yet finished.
+
+Release 1.0 is commit 65c660c (tag `v1.0`),
 built by run R10: `make signoff` from a clean checkout with an empty build
 folder, at 12 threads, run once through to its own checks, not resumed
 (runs/, R10). The sign-off ends SIGNOFF OPEN: 27 groups pass, and slack and
@@ -81,12 +88,25 @@ setup by sizing, hold, and a `buf_8` beside the far registers of each clock
 leaf whose wire rounds their edge. R13's worst paths ran through drivers that
 the first round had timed without wire (its own isolating `buf_4` on
 `u_timebase.now[0]` drove 428 fF), and port 1's deskewed leaf drove five
-registers up to 520 um apart (runs/, R14). In R14's sign-off every timing
-item passes: setup +0.005 ns at slow (column 6's `out_rec[9]`), hold +0.034
-ns at fast, and the clock group 24 of 24. With 26 groups passed, the slack
-group failed on one item alone, the pending row that no longer names a
-failure; this commit removes signoff/pending. R14's DRC and record were still
-running when this commit was made, and its own checks had not started.
+registers up to 520 um apart (runs/, R14).
+
+R14's sign-off ends `SIGNOFF FAIL dornie_tmx (not signed off): 28 passed;
+failed: slack`, and its one failing item is the pending row, under which
+nothing fails any more. Every timing item passes: setup +0.005 ns at slow
+(column 6's `out_rec[9]`), hold +0.034 ns at fast, clock-pin slew 144.0 ps at
+typical (R13: 172.5 ps, over the 150 ps limit), port registers at most 0.304
+ns from the mean; DRC (3 of 3), LVS, antennas, routing, IR (9.16 mV, 0.76%),
+electrical (28 of 28), bench, coverage and mutants pass. Every own check of
+the same run passes: scan shift (18 chains), reset-x on RTL and netlist,
+BIST with the planted fault caught, current density (worst 70.3% of the
+allowed), clock trunks, clock and port-clock reports, pin order, floorplan
+rules and the hand-off check. Commit bd4d462 removes signoff/pending, whose
+slack row was its only row, and this commit records R14's figures in
+runs/signoff.csv (written by the sign-off's `--record`). No `make signoff` of
+a commit without the pending row has finished yet, so the design is not
+signed off: R15, `make signoff` in a clean checkout of bd4d462 on a copy of
+R14's build folder (only the sign-off and the hand-off views run again), was
+still running when this commit was made.
 
 ![dornie_tmx final layout of run R14](runs/layout_final.png)
 
@@ -130,6 +150,7 @@ picture`).
 | utilization, routed | measured | 65.5% of the core with macros, 56.3% less the macros | R10, `make clock-report` |
 | pin order, floorplan rules | pass | pin order unchanged; floorplan 46 of 46 (halo cells skipped on the unlegalized placement) | R10, `make pin-order-check check-floorplan` |
 | hand-off views | load in OpenROAD as the block and as a macro under a top | pass: every view read without a warning; the abstract, the model and the netlist agree on 1,134 pins; all 1,136 pins reached from outside (3,522 access points) | R10, `make handoff-check` |
+| whole sign-off, latest | SIGNOFF PASS | SIGNOFF FAIL: 28 groups pass, DRC and clocks among them; slack fails on its pending row alone, under which nothing fails (setup +0.005 ns, hold +0.034 ns, clock slew 144.0 ps); every own check passes | R14 (commit 801510d), the sign-off inside `make signoff` |
 | whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass; slack and electrical open on their pending rows; `record` not applicable, since the run wrote runs/signoff.csv | R10, the sign-off inside `make signoff` |
 | release bars | SIGNOFF PASS with `--release` | SIGNOFF FAIL: 28 groups pass, `record` among them against the runs/signoff.csv of 65c660c; slack and electrical fail, as open items do under the release bars | R10's database, `make release-check` |
 
