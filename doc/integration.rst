@@ -561,6 +561,18 @@ grid stops at the block's edge and joins it only at the ten taps.
 State and open items
 ====================
 
+The latest run is R14 (commit 801510d, ``make signoff`` from a clean checkout
+carried on R13's build folder, with the ECO stage's second round on the
+extraction). Its sign-off passes every timing item: setup +0.005 ns at slow,
+hold +0.034 ns at fast, clock-pin slew 144.0 ps at typical, port registers at
+most 0.304 ns from the mean arrival (3.613 ns at slow, 1.545 ns at fast), and
+passes DRC, LVS, antennas, routing, electrical and IR (9.16 mV at peak); its
+own checks, the hand-off check among them, pass. It failed only on a pending
+row that no longer named a failure, since removed, so it is not a sign-off
+either. The figures below this paragraph are R10's, the release's, and the
+views of release 1.0 are R10's; views of R14's database are written by ``make
+handoff`` on its build, and have not been published as a release.
+
 The figures above come from R10, with the views written by ``make handoff`` on
 its routed block. The release database has no ECO: at release 1.0 ``make
 signoff`` left the ECO stage out, since its incremental route on the routed
