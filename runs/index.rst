@@ -419,6 +419,15 @@ compares placements with each other only.
      - 0
      - 0 router violations, 0 antenna nets; DRC passes
      - SIGNOFF FAIL, 28 groups passed; its one failing item is the slack row of signoff/pending, under which nothing fails any more; clock slew 144.0 ps at typical, clock skew 0.863 ns, insertion 3.613 ns; every own check passes
+   * - R15
+     - bd4d462
+     - ``make signoff`` from a clean checkout, 12 threads, build folder a copy of R14's, so only the hand-off views and the sign-off ran (runs/, R14)
+     - +0.005 (sign-off, slow)
+     - 0.0
+     - met at every corner, +0.034 fast
+     - 0
+     - DRC passes
+     - SIGNOFF PASS, 29 groups passed, no pending row; own checks still running when recorded
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

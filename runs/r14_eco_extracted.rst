@@ -172,3 +172,17 @@ check. ``make signoff`` exited with status 1 for the sign-off's FAIL alone.
 The commit after this run removes signoff/pending, whose slack row was its
 only row: nothing is left open on a pending row. A sign-off of that commit
 on R14's database is run R15.
+
+R15
+===
+
+``make signoff`` in a clean clone of bd4d462 (signoff/pending removed), 12
+threads, its build folder a copy of R14's flow folder, started again at
+14:30 with the sign-off's default 8 jobs (a first start at 4 jobs beside
+R14 was stopped). The flow's stages were up to date by their keys; the
+hand-off views ran again though their keys were unchanged, not yet read why.
+Its sign-off ended ``SIGNOFF PASS dornie_tmx: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``: slack 63 of 63, clocks 24 of 24,
+electrical 28 of 28, DRC 3 of 3 (9,005 s), LVS, IR, bench, coverage and
+mutants among them. Its own checks were still running when this was
+written: scan shift, reset-x and BIST had passed.

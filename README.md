@@ -9,12 +9,15 @@ the fired triggers for software over APB. The block also carries the pattern
 sequencer's 144-bit vector bus from north to south through two register stages,
 and runs a March C- memory BIST over its ten macros.
 
-The design is **not signed off**. The latest run, R14 (commit 801510d,
-figures of this README's R14 paragraph and runs/, R14), passes 28 sign-off
-groups, every timing item (setup +0.005 ns at slow, hold +0.034 ns at fast)
-and every own check; its sign-off failed only on a pending row that no longer
-named a failure, which commit bd4d462 removes. A whole sign-off without that
-row has not yet finished.
+R15, `make signoff` in a clean checkout of bd4d462 on a copy of R14's build
+folder (the flow's stages up to date by their content keys, so only the
+hand-off views and the sign-off ran again), ends **SIGNOFF PASS dornie_tmx:
+29 passed; not applicable: frozen, rebuilt, levels, faults, record**, with no
+pending row (DRC 3 of 3 in 9,005 s, slack 63 of 63, clocks 24 of 24). Its own
+checks were still running when this commit was made (scan shift, reset-x and
+BIST had passed); R14's, on the same database, all passed. The figures are
+R14's (commit 801510d; runs/, R14), which R15's sign-off repeats: setup +0.005
+ns at slow, hold +0.034 ns at fast. Release 1.0 below is not this database.
 
 Release 1.0 is commit 65c660c (tag `v1.0`),
 built by run R10: `make signoff` from a clean checkout with an empty build
