@@ -427,7 +427,7 @@ compares placements with each other only.
      - met at every corner, +0.034 fast
      - 0
      - DRC passes
-     - SIGNOFF PASS, 29 groups passed, no pending row; own checks still running when recorded
+     - SIGNOFF PASS, 29 groups passed, no pending row; every own check passes
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``

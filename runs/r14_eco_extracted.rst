@@ -184,5 +184,6 @@ hand-off views ran again though their keys were unchanged, not yet read why.
 Its sign-off ended ``SIGNOFF PASS dornie_tmx: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record``: slack 63 of 63, clocks 24 of 24,
 electrical 28 of 28, DRC 3 of 3 (9,005 s), LVS, IR, bench, coverage and
-mutants among them. Its own checks were still running when this was
-written: scan shift, reset-x and BIST had passed.
+mutants among them. Every own check of the same ``make signoff`` passed (scan shift, reset-x,
+BIST, current density 70.3%, IR report, trunks, clock and port-clock
+reports, pin order, floorplan, hand-off check), and it exited 0.

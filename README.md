@@ -13,9 +13,8 @@ R15, `make signoff` in a clean checkout of bd4d462 on a copy of R14's build
 folder (the flow's stages up to date by their content keys, so only the
 hand-off views and the sign-off ran again), ends **SIGNOFF PASS dornie_tmx:
 29 passed; not applicable: frozen, rebuilt, levels, faults, record**, with no
-pending row (DRC 3 of 3 in 9,005 s, slack 63 of 63, clocks 24 of 24). Its own
-checks were still running when this commit was made (scan shift, reset-x and
-BIST had passed); R14's, on the same database, all passed. The figures are
+pending row (DRC 3 of 3 in 9,005 s, slack 63 of 63, clocks 24 of 24). Every own
+check of the same run passed, and `make signoff` exited 0. The figures are
 R14's (commit 801510d; runs/, R14), which R15's sign-off repeats: setup +0.005
 ns at slow, hold +0.034 ns at fast. Release 1.0 below is not this database.
 
