@@ -39,12 +39,16 @@ flow-ci: $(B)/7_2_stitch.odb
 congestion: $(B)/reports/congestion.txt
 
 # STAGE KEYS
-# A stage's key is a hash of the content of everything it reads and of the tools' versions. The key file is
-# rewritten only when that hash changes, so a stage reruns only when one of its inputs really changed.
+# A stage's key is a hash of the content of everything it reads, of its settings and of the tools' versions.
+# The settings are every environment variable that a script among its files reads, with its value, and
+# what the stage's command line gives the script (the second argument of key: NAME=VALUE settings and
+# arguments), listed by flow/stage_env.py. The key file is rewritten only when that hash changes, so a
+# stage reruns when one of its inputs or settings really changed.
 TOOLS = { $(YOSYS) -V; openroad -version; } 2>/dev/null
 define key
 	@mkdir -p $(@D) $(B)/logs $(B)/reports
-	@{ $(TOOLS); echo "threads $(THREADS)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ $(TOOLS); echo "threads $(THREADS)"; python3 flow/stage_env.py $(1) -- $(2) | tee $@.settings; \
+	  sha256sum $(1) flow/stage_env.py; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -135,7 +139,7 @@ $(B)/7_place.odb: $(B)/place.key
 	$(call run,$(OPENROAD) flow/place.tcl,7_place)
 
 $(B)/timing_%.key: $(B)/7_place.odb FORCE
-	$(call key,$< flow/report_timing.tcl $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(SDC))
+	$(call key,$< flow/report_timing.tcl $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(SDC),MODE=$*)
 
 $(B)/reports/timing_%.txt: $(B)/timing_%.key
 	$(call run,env MODE=$* $(OPENROAD) flow/report_timing.tcl,timing_$*)
@@ -174,8 +178,7 @@ REBUFFER_CHAIN_MIN ?= 5
 export CLOCK_TRUNK CLOCK_GATE_CLONE_MIN REBUFFER_CHAIN_MIN
 
 $(B)/cts.key: $(B)/7_place.odb $(B)/kit/$(SRAM)_fast_1p32V_m55C.lib FORCE
-	@echo "clock_trunk $(CLOCK_TRUNK) $(CLOCK_GATE_CLONE_MIN) $(REBUFFER_CHAIN_MIN)" > $(B)/clock_trunk.txt
-	$(call key,$< $(B)/clock_trunk.txt flow/cts.tcl flow/clock_trunk.tcl flow/column.tcl flow/column_clock.tcl flow/clock_balance.tcl $(CORNER_SCRIPTS))
+	$(call key,$< flow/cts.tcl flow/clock_trunk.tcl flow/column.tcl flow/column_clock.tcl flow/clock_balance.tcl $(CORNER_SCRIPTS))
 
 $(B)/8_cts.odb: $(B)/cts.key
 	$(call run,$(OPENROAD) flow/cts.tcl,8_cts)
@@ -213,14 +216,13 @@ ECO_STAGE ?= 1
 eco: $(B)/9_3_eco.odb
 
 $(B)/eco.key: $(B)/9_route.odb FORCE
-	@echo "eco_stage $(ECO_STAGE)" > $(B)/eco_stage.txt
-	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/eco_repair.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call key,$< flow/eco.tcl flow/eco_repair.tcl flow/useful_skew.tcl flow/clock_balance.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules,ECO_STAGE=$(ECO_STAGE) ECO_ROUND=1)
 
 $(B)/9_2_eco.odb: $(B)/eco.key
 	$(if $(filter 1,$(ECO_STAGE)),$(call run,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,9_2_eco),cp $(B)/9_route.odb $@)
 
 $(B)/eco_extracted.key: $(B)/9_2_eco.odb FORCE
-	$(call key,$< $(B)/eco_stage.txt flow/eco.tcl flow/eco_extracted.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call key,$< flow/eco.tcl flow/eco_extracted.tcl flow/column.tcl $(CORNER_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules,ECO_STAGE=$(ECO_STAGE) ECO_ROUND=2)
 
 $(B)/9_3_eco.odb: $(B)/eco_extracted.key
 	$(if $(filter 1,$(ECO_STAGE)),$(call run,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,9_3_eco),cp $(B)/9_2_eco.odb $@)
@@ -239,7 +241,7 @@ KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds
 
 $(B)/gds.key: $(B)/10_final.def FORCE
-	$(call key,$< flow/stream_gds.py $(KIT_LEFS) $(KIT_GDS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map)
+	$(call key,$< flow/stream_gds.py $(KIT_LEFS) $(KIT_GDS) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map,python=$(PYTHON_EXE))
 
 $(B)/10_stream.gds: $(B)/gds.key
 	$(call run,$(PYTHON_EXE) flow/stream_gds.py $(B)/10_final.def $@ $(KIT_LEFS) $(KIT_GDS),10_gds)
@@ -247,7 +249,7 @@ $(B)/10_stream.gds: $(B)/gds.key
 # Metal and Activ fill for the kit's density rules goes into the GDS alone.
 FILL_THREADS := 4
 $(B)/fill.key: $(B)/10_stream.gds FORCE
-	$(call key,$< flow/fill_gds.py)
+	$(call key,$< flow/fill_gds.py,python=$(PYTHON_EXE) threads=$(FILL_THREADS))
 
 $(B)/10_final.gds: $(B)/fill.key
 	$(call run,$(PYTHON_EXE) flow/fill_gds.py $(B)/10_stream.gds $@ $(FILL_THREADS),10_fill)
@@ -361,13 +363,13 @@ $(H)/dornie_tmx.gds: $(HANDOFF_GDS)
 	cp $< $@
 
 $(B)/view_%.key: $(HANDOFF_DB) $(CORNER_LIBS_slow) $(CORNER_LIBS_typ) $(CORNER_LIBS_fast) FORCE
-	$(call key,$(HANDOFF_DB) flow/handoff_corner.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS_$*))
+	$(call key,$(HANDOFF_DB) flow/handoff_corner.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS_$*),CORNER=$* 'CORNER_LIBS=$(CORNER_LIBS_$*)')
 
 $(H)/dornie_tmx_%.lib $(H)/dornie_tmx_%.spef: $(B)/view_%.key
 	$(call run,env CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" $(OPENROAD) flow/handoff_corner.tcl,view_$*)
 
 $(B)/sdc_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_slow.spef FORCE
-	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_slow.spef flow/handoff_sdc.tcl $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(SDC))
+	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_slow.spef flow/handoff_sdc.tcl $(OPENROAD_SCRIPTS) $(KIT_LIBS) $(SDC),MODE=$*)
 
 $(H)/dornie_tmx_%.sdc: $(B)/sdc_%.key
 	$(call run,env MODE=$* $(OPENROAD) flow/handoff_sdc.tcl,sdc_$*)
@@ -402,7 +404,7 @@ port-clock: $(B)/reports/port_clock_slow.txt $(B)/reports/port_clock_fast.txt
 	cat $^
 
 $(B)/port_clock_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_%.spef FORCE
-	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/handoff_port_clock.tcl $(SDC) $(CORNER_LIBS_$*))
+	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/handoff_port_clock.tcl $(SDC) $(CORNER_LIBS_$*),DB=$(HANDOFF_DB) CORNER=$* 'CORNER_LIBS=$(CORNER_LIBS_$*)' SPEF=$(H)/dornie_tmx_$*.spef OUT=$(B)/reports/port_clock_$*.txt)
 
 $(B)/reports/port_clock_%.txt: $(B)/port_clock_%.key
 	$(call run,env DB=$(HANDOFF_DB) CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$(H)/dornie_tmx_$*.spef OUT=$@ $(OPENROAD) scripts/handoff_port_clock.tcl,port_clock_$*)
@@ -415,7 +417,7 @@ PIN_ORDER_DB ?= $(B)/10_final.odb
 pin-order: $(H)/pin_order.txt
 
 $(B)/pin_order.key: $(PIN_ORDER_DB) FORCE
-	$(call key,$< scripts/pin_order.tcl)
+	$(call key,$< scripts/pin_order.tcl,DB=$(PIN_ORDER_DB) OUT=$(H)/pin_order.txt)
 
 $(H)/pin_order.txt: $(B)/pin_order.key
 	@mkdir -p $(@D)
@@ -441,7 +443,7 @@ clock-report: $(B)/reports/clock_slow.txt $(B)/reports/clock_fast.txt
 	cat $^
 
 $(B)/clock_%.key: $(HANDOFF_DB) $(H)/dornie_tmx_%.spef FORCE
-	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/clock_report.tcl flow/column.tcl flow/clock_balance.tcl $(SDC) $(CORNER_LIBS_$*))
+	$(call key,$(HANDOFF_DB) $(H)/dornie_tmx_$*.spef scripts/clock_report.tcl flow/column.tcl flow/clock_balance.tcl $(SDC) $(CORNER_LIBS_$*),DB=$(HANDOFF_DB) CORNER=$* 'CORNER_LIBS=$(CORNER_LIBS_$*)' SPEF=$(H)/dornie_tmx_$*.spef OUT=$(B)/reports/clock_$*.txt)
 
 $(B)/reports/clock_%.txt: $(B)/clock_%.key
 	$(call run,env DB=$(HANDOFF_DB) CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" SPEF=$(H)/dornie_tmx_$*.spef OUT=$@ $(OPENROAD) scripts/clock_report.tcl,clock_$*)
