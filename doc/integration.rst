@@ -316,9 +316,10 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each asserts at once
-and is released at the second rising edge of its own domain's clock, so that
-clock must run for the release. A reset must be held low for at least 40 ns
-(two ``pclk`` cycles). Either reset may be asserted alone.
+and is released at the second rising edge of its own domain's clock. Both
+clocks must run around each reset, as the specification's Resets section states.
+A reset must be held low for at least 40 ns (two ``pclk`` cycles). Either reset
+may be asserted alone.
 
 .. list-table::
    :header-rows: 1

@@ -484,7 +484,8 @@ behind it.
    * - Two records judged in consecutive cycles on one port.
      - The second sees the first's acceptance.
    * - ``LEAD`` greater than ``HORIZON``.
-     - Every record is refused as late.
+     - Every record is refused, as late when ``d < LEAD`` and as beyond the
+       horizon otherwise (d as in the specification's Judge section).
    * - A handshake and a pop on one port in the same cycle.
      - The credit count takes both, and ``ev_ready`` in the next cycle reflects
        the result.

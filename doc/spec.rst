@@ -392,7 +392,9 @@ the full number of the slot firing in that cycle. It takes the insert when the
 signed 24-bit difference ``S - n`` is from 2 to 255. Any other insert is dropped
 and adds one to ``WINDOW_DROPS[k]``, and the calendar is not written in that
 slot. An insert that ``hold`` cuts off before its write is dropped without being
-counted, so ``WINDOW_DROPS`` counts only inserts judged with ``hold`` low.
+counted, so ``WINDOW_DROPS`` counts only inserts judged with ``hold`` low. An
+insert whose write was decided before ``hold`` rose is still written and counted,
+and the sweep that follows erases it.
 
 An insert into slot ``n + 1`` would be missed by the prefetch and erased by the
 clear, which is why the window starts at ``n + 2``. Full slot numbers with a
@@ -557,10 +559,10 @@ released flag for D (set after reset) and a pending swap request.
 - Software reads D through the 2 KB window and then releases it by a register
   write. Words of D at and above its drain count hold old data.
 - In every cycle of the BIST mode the history is held cleared. The fill and drain
-  counts are zero, D is released and no swap is pending. Releases in that time
-  are missed and ``HIST_CTRL`` writes have no effect. The banks still hold March
-  data afterwards, but no record of it is presented, because both counts are
-  zero.
+  counts are zero, D is released and no swap is pending, and F keeps its index.
+  Releases in that time are missed and ``HIST_CTRL`` writes have no effect. The
+  banks still hold March data afterwards, but no record of it is presented,
+  because both counts are zero.
 - ``ev_sync`` does not touch the history.
 
 
@@ -608,7 +610,8 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each enters its own
 domain through a ``tmx_reset_sync``, asserted at once and released at the second
 rising edge of that domain's clock. A reset must be held low for at least two
-``pclk`` cycles (40 ns).
+``pclk`` cycles (40 ns). Both clocks run at their specified periods while either
+reset is low and until 16 ``pclk`` cycles after it rises.
 
 Main reset alone
 ----------------
@@ -648,6 +651,10 @@ Main reset alone
    * - begun after the bridge has seen the indicator fall and the acknowledge low
      - OKAY, performed normally (also during the sweep)
 
+After its own reset the bridge sees the indicator two ``pclk`` edges after its
+release, and a transfer begun before then gets ``apb_pslverr`` once it does, with
+nothing performed.
+
 A write that completes OKAY or with an error across a main reset leaves no trace,
 since the reset clears every register. The bridge drops its request while it sees
 the indicator and waits to see the acknowledge low before it starts a new
@@ -685,9 +692,9 @@ Event synchronization
 ``now = X``, the next cycle has ``now = 0`` and a registered flush pulse. The
 flush clears every port's stages, FIFO, request, grant return, credits and last
 accepted time, and restarts every column's round robin at port 0. ``hold`` is
-high from the flush cycle, so a record already past its column never reaches a
-calendar. The sweep then runs in the cycles with ``now`` from 0 to 255, as after
-a reset, and ``ev_ready`` can first be high at ``now = 257``.
+high from the flush cycle, so a record already past its column never stays in a
+calendar (see Window guard). The sweep then runs in the cycles with ``now`` from
+0 to 255, as after a reset, and ``ev_ready`` can first be high at ``now = 257``.
 
 - Records taken in the cycle before ``ev_sync``, in the ``ev_sync`` cycle and in
   the flush cycle are discarded and counted nowhere, and so is any older record
@@ -756,7 +763,9 @@ engine goes idle one cycle after that. The sweep starts in the next cycle and
 runs its 256 cycles with ``hold`` still high, because March C- leaves its last
 background in every word. ``ev_ready`` can rise after that. If the BIST mode
 falls before the run ends, the run stops, ``mbist_done`` stays low and the fail
-bits keep what was found. The results are kept until the next BIST run or the
+bits keep what was found. A run whose last operation was issued before the mode
+fell still completes: its compares finish, ``mbist_done`` rises, and the engine
+then leaves as after a fall. The results are kept until the next BIST run or the
 main reset. If ``mbist_en`` is high when the main reset is
 released, BIST starts once the mode has passed the synchronizer.
 
