@@ -954,11 +954,11 @@ against the sign-off's 150 ps with 41 ps at the driver. The limit of 0.17 ns
 at slow holds typical under about 136 ps, since the pins read 1.25 to 1.33
 times their typical slew at slow.
 
-In R14 the second round moved 14 pins to 11 leaf buffers, sized up 8 cells
+In R16, as in R14, the second round moved 14 pins to 11 leaf buffers, sized up 8 cells
 and added 92 hold buffers, and the sign-off reads setup +0.005 ns at slow,
 hold +0.034 ns at fast and a highest clock-pin slew under 150 ps at typical
 (144.0 ps on the flow's own typical SPEF), against R13's -0.122 ns, +0.047 ns
-and 172.5 ps (runs/, R14). The leaves themselves are the tree stage's: a leaf
+and 172.5 ps (runs/, R14 and R16). The leaves themselves are the tree stage's: a leaf
 clustering that holds the registers of a gated tree to a diameter would mend
 the cause before the route, and has not been tried.
 

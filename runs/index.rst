@@ -428,6 +428,24 @@ compares placements with each other only.
      - 0
      - DRC passes
      - SIGNOFF PASS, 29 groups passed, no pending row; every own check passes
+   * - R16
+     - c57c32b
+     - ``make -j3 signoff`` from a clean checkout with an empty build folder, 12 threads, run once through, not resumed; every stage key holds its settings (runs/, R16)
+     - +0.005 (sign-off, slow; placed -0.455, global route -0.457)
+     - 0.0
+     - met at every corner, +0.034 fast
+     - 0
+     - 0 router violations, 0 antenna nets; DRC passes
+     - SIGNOFF PASS, 29 groups passed, no pending row; every own check passes; every stage's figures R13's and R14's
+   * - T31
+     - c57c32b
+     - a second make of the hand-off views and their reports in a copy of R16's folder, ``--debug=b``, stopped (runs/, R16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the slow views are remade though their key is unchanged; without ``ROUTE_WITH_OVERFLOW=1`` the route stages run again
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -480,8 +498,10 @@ Records:
 - *R14: a second ECO round on the extraction of the first*, R13's setup
   misses and clock slew read by cause, the ECO stage's round 2, trial T30, and
   the run.
+- *R16: make signoff from an empty build folder, with settings in the keys*,
+  the stage keys with every setting a stage reads, the run from an empty
+  folder that signed the block off, and trial T31.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
-- The layout picture of the README shows the final database of R10 (byte for
-  byte R9's), drawn by
-  the layout picture scripts (``make picture``).
+- The layout picture of the README shows the final database of R16 (byte for
+  byte R14's picture), drawn by the layout picture scripts.
