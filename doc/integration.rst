@@ -10,18 +10,18 @@ edge. The pattern sequencer's vector bus passes through the block from north to
 south. The chip grid feeds the block through ten TopMetal2 taps on the north and
 south edges.
 
-The block is not signed off. Every measured figure in these notes comes from
-run R10 and is marked with it. R10 is ``make signoff`` from a clean checkout of
-commit 65c660c (release 1.0) with an empty build folder, at 12 threads, run
-once through and not resumed. Its sign-off, its own checks and its hand-off
-views are all on its final database, which is byte for byte that of the
-earlier runs R7 and R9 of the same flow.
+The block is signed off on run R16, and every measured figure in these notes
+comes from it and is marked with it. R16 is ``make signoff`` from a clean
+checkout of commit c57c32b with an empty build folder, at 12 threads, run once
+through and not resumed. Its sign-off ends SIGNOFF PASS, and its own checks
+and its hand-off views are all on its final database. Release 1.0 (run R10)
+is an older database that is not signed off.
 
 
 Views
 =====
 
-``make handoff`` writes the views from the release database into the build
+``make handoff`` writes the views from the final database into the build
 folder's ``handoff/``. ``make handoff-check`` then loads them as the chip will.
 
 .. list-table::
@@ -53,37 +53,38 @@ functional constraints, and reads a top that holds the block as a macro from its
 abstract and slow model alone. In that top the abstract, the model and the
 netlist give the same 1,134 signal pins, and the router's pin access reaches all
 1,136 pins from outside the outline, with 3,522 access points (``make
-handoff-check``, R10).
+handoff-check``, R16).
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - worst port path, slow
-     - block, R10
-     - model in a top, R10
-     - endpoint
+     - block, R16
+     - model in a top, R16
+     - endpoint, block and model
    * - setup from the inputs
-     - -0.30 ns
-     - -0.13 ns
-     - ``ev_valid[0]``, port 0's input clock gate
-   * - hold from the inputs
-     - -0.01 ns
      - +0.23 ns
-     - ``scan_in_17``, the first flop of chain 17
+     - +0.40 ns
+     - port 2's ``ev_ready`` register; ``ev_valid[0]``
+   * - hold from the inputs
+     - +0.32 ns
+     - +0.41 ns
+     - the bridge's ``req_wdata[15]`` scan input; ``scan_in_4``
    * - setup to the outputs
-     - +1.61 ns
-     - +1.31 ns
-     - ``ev_ready[2]``
+     - +1.88 ns
+     - +1.54 ns
+     - ``ev_ready[6]``
    * - hold to the outputs
-     - +0.39 ns
-     - +0.01 ns
-     - ``vec_out[105]``
+     - +0.32 ns
+     - -0.07 ns
+     - ``vec_out[82]``
 
-The model is optimistic at the inputs, by 0.17 ns for setup and 0.24 ns for
-hold, and pessimistic at the outputs, by 0.30 ns for setup and 0.38 ns for
-hold. Note that the model meets hold at ``scan_in_17``, which the block itself
-misses, so a chip analysis with the model will not show that miss.
+The model is optimistic at the inputs, by 0.17 ns for setup and 0.09 ns for
+hold, and pessimistic at the outputs, by 0.34 ns for setup and 0.39 ns for
+hold. Note that a chip analysis with the model shows a hold miss of 0.07 ns
+at ``vec_out[82]``, which the block itself meets with 0.32 ns, and which the
+sign-off meets in ``func`` at every corner (+0.094 ns at fast).
 
 
 Pins
@@ -226,9 +227,9 @@ Every minimum delay is 0 ns. The asynchronous inputs have no hold check.
 The chip balances its own registers at the block's ports against the clock
 arrival at the block's port registers, at both corners. The table gives that
 arrival from the block's clock pin, without derates (``make port-clock`` on
-R10's final database and its hand-off parasitics). The mean of all registers of
-``clk`` is 3.412 ns at the slow corner and 1.467 ns at the fast one, and of
-``pclk`` 0.878 ns and 0.372 ns. The timing models hold these arrivals in their
+R16's final database and its hand-off parasitics). The mean of all registers of
+``clk`` is 3.613 ns at the slow corner and 1.545 ns at the fast one, and of
+``pclk`` 0.844 ns and 0.359 ns. The timing models hold these arrivals in their
 arcs.
 
 .. list-table::
@@ -237,64 +238,62 @@ arcs.
 
    * - port registers
      - clock
-     - slow, min / mean / max (ns), R10
-     - fast, min / mean / max (ns), R10
+     - slow, min / mean / max (ns), R16
+     - fast, min / mean / max (ns), R16
    * - event inputs, with the ports' clock gates
      - ``clk``
-     - 2.609 / 3.354 / 3.537
-     - 1.119 / 1.441 / 1.524
+     - 2.474 / 3.461 / 3.851
+     - 1.092 / 1.497 / 1.639
    * - ``ev_ready``
      - ``clk``
-     - 3.393 / 3.425 / 3.537
-     - 1.453 / 1.473 / 1.524
+     - 3.397 / 3.492 / 3.658
+     - 1.478 / 1.508 / 1.568
    * - trigger outputs
      - ``clk``
-     - 3.389 / 3.619 / 3.842
-     - 1.450 / 1.617 / 1.774
+     - 3.571 / 3.657 / 3.805
+     - 1.505 / 1.563 / 1.608
    * - ``vec_in``
      - ``clk``
-     - 3.419 / 3.428 / 3.452
-     - 1.472 / 1.491 / 1.501
+     - 3.513 / 3.532 / 3.569
+     - 1.514 / 1.522 / 1.536
    * - ``vec_out``
      - ``clk``
-     - 3.400 / 3.409 / 3.423
-     - 1.455 / 1.462 / 1.476
+     - 3.472 / 3.524 / 3.662
+     - 1.471 / 1.499 / 1.549
    * - ``mbist_done``, ``mbist_fail``
      - ``clk``
-     - 3.399 / 3.412 / 3.424
-     - 1.466 / 1.470 / 1.474
+     - 3.518 / 3.601 / 3.684
+     - 1.495 / 1.528 / 1.560
    * - scan inputs of the ``clk`` chains
      - ``clk``
-     - 3.282 / 3.396 / 3.675
-     - 1.407 / 1.458 / 1.523
+     - 3.460 / 3.604 / 3.831
+     - 1.475 / 1.534 / 1.632
    * - scan outputs of the ``clk`` chains
      - ``clk``
-     - 3.274 / 3.402 / 3.666
-     - 1.402 / 1.466 / 1.612
+     - 3.367 / 3.597 / 3.830
+     - 1.428 / 1.528 / 1.612
    * - APB inputs, with the bridge's clock gate
      - ``pclk``
-     - 0.357 / 0.876 / 0.907
-     - 0.147 / 0.369 / 0.382
+     - 0.341 / 0.825 / 0.850
+     - 0.141 / 0.350 / 0.362
    * - APB outputs
      - ``pclk``
-     - 0.861 / 0.865 / 0.873
-     - 0.363 / 0.367 / 0.376
+     - 0.843 / 0.847 / 0.850
+     - 0.358 / 0.362 / 0.364
    * - ``scan_in_5``, ``scan_out_5``
      - ``pclk``
-     - 0.888, 0.871
-     - 0.373, 0.374
+     - 0.839, 0.848
+     - 0.356, 0.363
 
-The trigger output registers arrive up to 0.430 ns after the mean at the slow
-corner and 0.306 ns at the fast one. The sign-off measures R10's port skew as
-0.430 ns at slow, 0.357 ns at typical and 0.306 ns at fast, inside its 0.5 ns.
-The earliest event input endpoints are the ports' input clock gates, 0.802 ns
-before the mean at slow, whose enable is checked at the gate's own clock pin.
+The sign-off measures R16's port skew, the port register furthest from the
+mean, as 0.304 ns at slow (port 0's ``input_record[8]``, early), 0.165 ns at
+typical and 0.117 ns at fast, inside its 0.5 ns. The earliest event input
+endpoints are the ports' input clock gates, 1.139 ns before the mean at slow,
+whose enable is checked at the gate's own clock pin.
 
-R10's worst port paths at the slow corner, in the block's own analysis and in the
-timing model, are given in the table under Views (``make handoff-check``, R10).
-Two of them miss in the block's own analysis: setup from the event inputs at
-port 0's input clock gate, and hold in ``func`` from ``scan_in_17`` into the
-first flop of chain 17. The outputs meet setup and hold.
+R16's worst port paths at the slow corner, in the block's own analysis and in
+the timing model, are given in the table under Views (``make handoff-check``,
+R16). The block meets setup and hold at every port.
 
 
 APB crossing
@@ -365,7 +364,7 @@ reset synchronizers are in none of them.
 
    * - chains
      - clock
-     - length (flops), R10
+     - length (flops), R16
      - ports
    * - 0 to 4, 6 to 17
      - ``clk``
@@ -376,9 +375,9 @@ reset synchronizers are in none of them.
      - 67
      - ``scan_in_5``, ``scan_out_5``
 
-R10's final netlist holds 13,603 scan flops. A shift through every chain passes
+R16's final netlist holds 13,603 scan flops. A shift through every chain passes
 in simulation on that netlist, every chain at its stitched length (``make
-scan-sim``, R10). In ``func`` and ``mbist`` ``scan_en`` must be held low.
+scan-sim``, R16). In ``func`` and ``mbist`` ``scan_en`` must be held low.
 
 Memory BIST
 -----------
@@ -391,9 +390,9 @@ background, 5,120 operations.
    before the BIST mode rises.
 3. ``mbist_done`` rises within 5,200 ``clk`` cycles of the BIST mode rising
    (36.4 us at 7.0 ns) and stays high. The clean run took 5,131 cycles in the
-   simulation of R10's final netlist. A stuck cell planted in macro 5 raised
+   simulation of R16's final netlist. A stuck cell planted in macro 5 raised
    ``mbist_fail`` from cycle 342 with that macro's mask bit, and ``mbist_done``
-   still rose after 5,131 cycles (``make bist-sim``, R10).
+   still rose after 5,131 cycles (``make bist-sim``, R16).
 4. ``mbist_fail`` is high if any macro failed, and can rise before
    ``mbist_done``. The fail mask, one bit a macro, is in ``STATUS`` bits 25:16.
 5. Drop ``mbist_en``. The calendars are swept for 256 cycles, and ``ev_ready``
@@ -418,105 +417,105 @@ VSS tap, centre to centre.
    * - tap
      - net
      - centre (um)
-     - at peak (mA), R10
-     - at 1.25 times peak (mA), R10
+     - at peak (mA), R16
+     - at 1.25 times peak (mA), R16
    * - north W/6
      - VDD
      - 426.590, 1737.910
-     - 27.04
-     - 33.79
+     - 26.20
+     - 32.75
    * - north W/6
      - VSS
      - 446.590, 1737.910
-     - 29.03
-     - 36.29
+     - 28.13
+     - 35.17
    * - north W/2
      - VDD
      - 1299.770, 1737.910
-     - 29.42
-     - 36.77
+     - 28.46
+     - 35.57
    * - north W/2
      - VSS
      - 1319.770, 1737.910
-     - 31.53
-     - 39.41
+     - 30.48
+     - 38.10
    * - north 5W/6
      - VDD
      - 2172.950, 1737.910
-     - 36.96
-     - 46.21
+     - 35.82
+     - 44.78
    * - north 5W/6
      - VSS
      - 2192.950, 1737.910
-     - 38.49
-     - 48.12
+     - 37.32
+     - 46.65
    * - south W/4
      - VDD
      - 644.885, 8.450
-     - 25.23
-     - 31.54
+     - 24.35
+     - 30.43
    * - south W/4
      - VSS
      - 664.885, 8.450
-     - 22.83
-     - 28.53
+     - 22.03
+     - 27.53
    * - south 3W/4
      - VDD
      - 1954.655, 8.450
-     - 33.51
-     - 41.89
+     - 32.63
+     - 40.79
    * - south 3W/4
      - VSS
      - 1974.655, 8.450
-     - 30.29
-     - 37.87
+     - 29.50
+     - 36.87
 
 The currents come from the sign-off's static analysis at the peak workload's
-power, 182.6 mW, which is 152.2 mA a rail (``make signoff`` and ``make
-em-check``, R10). The chip's feed to the busiest tap (north 5W/6 VSS) carries
-48.12 mA at 1.25 times peak, so it needs at least 5.02 um of TopMetal2 to stay
+power, 177.0 mW, which is 147.5 mA a rail (``make signoff`` and ``make
+em-check``, R16). The chip's feed to the busiest tap (north 5W/6 VSS) carries
+46.65 mA at 1.25 times peak, so it needs at least 4.86 um of TopMetal2 to stay
 under 60% of the LEF's DC limit (9.6 mA/um).
 
 Inside the block every grid segment and via array stays under 60% of the DC
 limit at 1.25 times peak. The table gives the worst of each layer as a share of
-that 60% budget (``make em-check``, R10).
+that 60% budget (``make em-check``, R16).
 
 .. list-table::
    :header-rows: 1
    :widths: 14 12 74
 
    * - layer
-     - share, R10
+     - share, R16
      - worst segment or via array
    * - Metal1
-     - 43.7%
-     - VDD, (737.21, 22.68) um, 0.262 mA/um
+     - 40.5%
+     - VSS, (1175.66, 275.94) um, 0.243 mA/um
    * - Via1 to Via4
-     - 26.1%
-     - VSS stack under the south W/4 tap, (664.585, 18.805) um, 0.0626 mA a cut
+     - 23.7%
+     - VSS stack under the south W/4 tap, (664.585, 18.805) um, 0.0568 mA a cut
    * - Metal4
-     - 72.1%
+     - 70.3%
      - VDD stripe under the south 3W/4 tap, (1956.94, 38.54) to (1958.14,
-       55.557) um, 0.866 mA/um
+       55.557) um, 0.843 mA/um
    * - Metal5
-     - 45.0%
+     - 43.8%
      - VDD strap over history bank 1 beside the south 3W/4 tap, (1948.11,
-       40.46) um, 18 um wide, 0.540 mA/um
+       40.46) um, 18 um wide, 0.526 mA/um
    * - TopVia1
-     - 37.1%
-     - VDD array under the south 3W/4 tap, 66 cuts, 0.311 mA a cut
+     - 36.1%
+     - VDD array under the south 3W/4 tap, 66 cuts, 0.303 mA a cut
    * - TopMetal1
-     - 53.5%
-     - VSS under the north 5W/6 tap, 4.811 mA/um
+     - 51.8%
+     - VSS under the north 5W/6 tap, 4.665 mA/um
    * - TopVia2
-     - 19.3%
-     - VDD array of the north 5W/6 tap, 40 cuts, 1.155 mA a cut
+     - 18.7%
+     - VDD array of the north 5W/6 tap, 40 cuts, 1.120 mA a cut
    * - TopMetal2
-     - 31.4%
-     - VSS tap north 5W/6, 3.014 mA/um
+     - 30.4%
+     - VSS tap north 5W/6, 2.923 mA/um
 
-The worst in the block is the Metal4 stripe at 72.1% of the budget, which is
-43.3% of the DC limit.
+The worst in the block is the Metal4 stripe at 70.3% of the budget, which is
+42.2% of the DC limit.
 
 The specification limits the static drop to 2% of 1.20 V (24.0 mV) per rail at
 1.25 times peak. The block's drop and the chip grid's drop up to the taps add, so
@@ -527,24 +526,22 @@ the limit is shared between them.
    :widths: 12 22 22 22 22
 
    * - rail
-     - block, at peak, R10
-     - block, at 1.25 times peak, R10
-     - left to the chip grid, R10
-     - worst node, R10
+     - block, at peak, R16
+     - block, at 1.25 times peak, R16
+     - left to the chip grid, R16
+     - worst node, R16
    * - VDD
-     - 9.89 mV (0.82%)
-     - 12.36 mV (1.03%)
-     - 11.64 mV (0.97%)
-     - (1800.00, 861.84) um, a filler on Metal1 west of calendar 4's
-       south-west corner
+     - 9.16 mV (0.76%)
+     - 11.45 mV (0.95%)
+     - 12.55 mV (1.05%)
+     - (2149.92, 1171.80) um, a filler's VDD pin on Metal1
    * - VSS
-     - 9.58 mV (0.80%)
-     - 11.97 mV (1.00%)
-     - 12.03 mV (1.00%)
-     - (1812.00, 865.62) um, a filler on Metal1 at the column's west edge
-       beside calendar 4
+     - 8.81 mV (0.73%)
+     - 11.02 mV (0.92%)
+     - 12.98 mV (1.08%)
+     - (1809.60, 306.18) um, a filler's VSS pin on Metal1
 
-The drops are read by ``make ir-report`` from R10's sign-off run, which fed the
+The drops are read by ``make ir-report`` from R16's sign-off run, which fed the
 block at the ten taps as ideal sources. *Dornie-TMX power grid* derives the
 block's grid.
 
@@ -562,63 +559,28 @@ grid stops at the block's edge and joins it only at the ten taps.
 State and open items
 ====================
 
-The latest run is R14 (commit 801510d, ``make signoff`` from a clean checkout
-carried on R13's build folder, with the ECO stage's second round on the
-extraction). Its sign-off passes every timing item: setup +0.005 ns at slow,
-hold +0.034 ns at fast, clock-pin slew 144.0 ps at typical, port registers at
-most 0.304 ns from the mean arrival (3.613 ns at slow, 1.545 ns at fast), and
-passes DRC, LVS, antennas, routing, electrical and IR (9.16 mV at peak); its
-own checks, the hand-off check among them, pass. It failed only on a pending
-row that no longer named a failure, since removed, so it is not a sign-off
-either. The figures below this paragraph are R10's, the release's, and the
-views of release 1.0 are R10's; views of R14's database are written by ``make
-handoff`` on its build, and have not been published as a release.
-
-The figures above come from R10, with the views written by ``make handoff`` on
-its routed block. The release database has no ECO: at release 1.0 ``make
-signoff`` left the ECO stage out, since its incremental route on the routed
-block detoured the nets that it changed and cost more setup than its repair
-gained. The stage has been mended since and runs in ``make signoff`` after the
-release; on R10's database it leaves setup at -0.630 ns and meets hold (T10,
-not a release). With the ECO script of commit 7c1bf84, run R11 (``make
-signoff`` from a clean checkout, not a release; its sign-off did not finish)
-reads setup -0.389 ns at slow, hold met at every corner and no electrical miss
-in the sign-off's timing groups. The ECO stage now also moves clock gates whose
-registers launch setup misses nearer the clock root (useful skew): on R11's
-routed database (trial T29, not a release) the sign-off's timing groups read
-setup -0.190 ns, hold met and no electrical miss. The moved gates' registers
-are clocked up to 0.81 ns early on purpose; port registers stay within 0.5 ns
-of the mean arrival (0.465 ns in T29), which the port budgets count from.
-
-R10's sign-off ends SIGNOFF OPEN with 27 groups passing, and the block is not
-signed off. Slack and electrical are open on their pending rows. DRC, LVS,
-antennas, routing, the power grid, the IR check and the clock checks pass. The
+R16's sign-off ends SIGNOFF PASS with 29 groups passing and no pending row:
+setup, hold, port budgets and port skew in every mode and corner, slew,
+capacitance and fanout, DRC, LVS, antennas, routing, the power grid and the IR
+check. Setup is met by 0.005 ns at slow and hold by 0.034 ns at fast. The
 project's own checks in the same run pass: scan shift, the four-state reset
 simulation on RTL and netlist, BIST, current density, clock trunk width, pin
-order and the hand-off check. The floorplan and scan check passes 46 items and
-skips one, the halo check by cell, because it reads the placement before
-legalization, so the halo there rests on the cut rows alone.
+order, the floorplan rules and the hand-off check. The floorplan and scan check
+passes 46 items and skips one, the halo check by cell, because it reads the
+placement before legalization, so the halo there rests on the cut rows alone.
 
 These items are open:
 
-- Setup misses by 1.427 ns at the slow corner in ``func`` and ``mbist`` (344
-  endpoints), worst from ``u_history.pointer[0]`` to ``u_history.record[38]``.
-  Among the misses are port paths from the event inputs, the worst 0.30 ns
-  short from ``ev_valid[0]`` to port 0's input clock gate. The typical and fast
-  corners meet setup.
-- Hold misses by 0.012 ns at slow, 0.011 ns at typical and 0.069 ns at fast.
-  At slow the one endpoint is the port path from ``scan_in_17`` into the first
-  flop of chain 17, which the timing model does not show (see Views). At fast
-  17 endpoints miss, the worst from output 5's ``insert_fine[1]`` to calendar
-  5's ``A_DIN[24]``.
-- 9 pins are over their slew limit and 9 over their capacitance limit at slow,
-  all of them SRAM pins. The worst are calendar 5's ``A_BIST_MEN`` at 1.502 ns
-  against 0.595 ns and calendar 6's ``A_DOUT[21]`` at 90.7 fF against 64 fF.
-  Fanout is within its limit. Nothing repairs these pins after the detailed
-  route while the ECO stage is out of the run.
-- The clock tree's mean insertion is 3.41 ns at slow and its skew 0.814 ns (the
-  sign-off's measure), against the 2 ns and 0.3 ns aimed at. The sign-off's
-  clock checks pass, since every port register is within 0.5 ns of the mean,
-  and the clock slew is 123 ps at typical. Port budgets count from the mean
-  arrival, so the insertion costs no port time, but it costs power and on-chip
-  variation.
+- The clock tree's mean insertion is 3.613 ns at slow and its skew 0.863 ns
+  (the sign-off's measure), against the 2 ns and 0.3 ns aimed at. The
+  sign-off's clock checks pass, since every port register is within 0.5 ns of
+  the mean, and the clock-pin slew is 144.0 ps at typical. Port budgets count
+  from the mean arrival, so the insertion costs no port time, but it costs
+  power and on-chip variation.
+- The margins are small: 5 ps of setup at slow and 34 ps of hold at fast in
+  the block, and the timing model shows a hold miss of 0.07 ns at
+  ``vec_out[82]`` that the block itself meets (see Views).
+- Release 1.0 (tag ``v1.0``, run R10) is an older database without the ECO
+  stage. Its sign-off ends SIGNOFF OPEN, with setup 1.427 ns short and 18
+  SRAM pins over their slew or capacitance limits. R16's database is not
+  tagged as a release.
