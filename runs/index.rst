@@ -446,6 +446,15 @@ compares placements with each other only.
      - n/a
      - n/a
      - the slow views are remade though their key is unchanged; without ``ROUTE_WITH_OVERFLOW=1`` the route stages run again
+   * - T32
+     - c57c32b
+     - ``make --debug=v -o build/flow/10_final.odb`` of the slow Liberty and ``clock_slow.txt`` in a copy of R16's folder (runs/, R16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the slow SPEF, the second target of the views' pattern rule, is remade against a key that make reports as older
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -500,7 +509,7 @@ Records:
   the run.
 - *R16: make signoff from an empty build folder, with settings in the keys*,
   the stage keys with every setting a stage reads, the run from an empty
-  folder that signed the block off, and trial T31.
+  folder that signed the block off, and trials T31 and T32.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R16 (byte for

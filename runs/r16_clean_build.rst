@@ -177,8 +177,17 @@ What failed or went unchecked
   were not. A second make of the same targets in a copy of the folder (trial
   T31, ``--debug=b``) did the same: ``Must remake target
   'build/flow/handoff/dornie_tmx_slow.spef'`` with no prerequisite reported
-  newer. The cause is not read. The views written again have the same
-  content but for the SPEF's date line.
+  newer. In trial T32 (``make --debug=v -o build/flow/10_final.odb`` of
+  the slow Liberty and ``reports/clock_slow.txt`` in another copy) make
+  ran the key's recipe, left ``dornie_tmx_slow.lib`` as up to date, and then
+  remade ``dornie_tmx_slow.spef``, the other target of the same pattern
+  rule, though it reports the key as older (``Prerequisite
+  'build/flow/view_slow.key' is older than target ... Must remake target``).
+  The own checks ask for the slow Liberty (``handoff-check``) and the slow
+  SPEF (``clock-report``, ``port-clock``), and only the SPEF of the other
+  corners, so only the slow views are remade. Asked for alone, the SPEF is
+  left as up to date. The rule is not changed. The views written again have
+  the same content but for the SPEF's date line.
 - In T31, and once more in R16's own folder (``make picture`` without
   ``ROUTE_WITH_OVERFLOW=1``), make routed again from the global route,
   since the route stages read ``ROUTE_WITH_OVERFLOW`` and ``make signoff``

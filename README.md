@@ -41,8 +41,8 @@ Open:
 - The margins are thin: 5 ps of setup at slow and 34 ps of hold at fast.
 - The placed design reads setup -0.455 ns at slow (`u_history.pointer[0]` to
   `u_history.record[35]`), over the placement target of -0.35 ns.
-- The final stage's own report (`final_timing.txt`) reads setup -0.145 ns and
-  hold -0.081 ns at fast on port paths, where the sign-off reads +0.005 and
+- The final stage's own report (`final_timing.txt`) reads setup -0.145 ns at
+  slow and hold -0.081 ns at fast on port paths, where the sign-off reads +0.005 and
   +0.034 ns. Its constraints, whose port budgets take the registers' mean
   arrival when they are read, are read before its parasitics. Why it differs
   there from the ECO stage's own extraction is not read.
@@ -53,8 +53,12 @@ Open:
   again from the global route.
 - A second make in a folder that `make signoff` built remakes the slow
   hand-off views and what reads them (`sdc_func`, `clock_slow`,
-  `port_clock_slow`), though their keys are unchanged; the fast and typical
-  views are left alone. The cause is not read.
+  `port_clock_slow`), though their keys are unchanged. The slow Liberty and
+  SPEF are two targets of one pattern rule, and the own checks ask for both:
+  make's debug output (trial T32) shows the Liberty left as up to date after
+  the key's recipe ran, and then the SPEF remade against the same key,
+  which it reports as older. The fast and typical views, of which only the
+  SPEF is asked for, are left alone. The rule is not changed yet.
 - Mutants: 2 of 30 in the whole draw and 2 of 20 in control logic survive,
   inside the sign-off's limits: calendar 7's address bit 3 inverted at the
   macro pin, an output's `transport_valid` without its reset (outputs 3 and
