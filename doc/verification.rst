@@ -206,10 +206,13 @@ intervals, so the cycle in which ``hold`` rises also sees a handshake.
        offers an unrouted record in every cycle of the run. Each port must take
        its last record in the cycle in which the BIST mode rises and its next in
        the first cycle after the sweep, and ``REFUSED`` must count every record
-       taken. The run ends with BIST modes of 2 and 4 cycles, which end while
-       the engine waits to take the macros and in its idle cycle before March
-       C-. Each must clear the results, leave ``mbist_done`` low and be followed
-       by the sweep.
+       taken. The run ends with BIST modes of 1, 2, 3 and 4 cycles, which end
+       in the first, second and third cycle in which the engine waits to take
+       the macros and in its idle cycle before March C-. Every port offers
+       through them too. Each must clear the results and leave ``mbist_done``
+       low, and each port must take its next record in the first cycle after
+       the sweep, since the engine goes idle three cycles after the mode falls
+       wherever the mode ends.
    * - ``+test=bist_then_traffic``
      - Traffic, BIST with no reset around it, the history cleared, then traffic
        over a whole calendar revolution that fires only the scheduled triggers,
@@ -448,8 +451,8 @@ logger's missed count were retimed, so the totals differ.
      - 100% (654 of 654)
      - 100% (239 of 239)
 
-Two gaps were closed by tests. The BIST mode of 2 and 4 cycles at the end of
-``+test=mbist`` ends it while ``tmx_mbist`` waits to take the macros and in its
+Two gaps were closed by tests. The BIST modes of 2 and 4 cycles at the end of
+``+test=mbist`` end it while ``tmx_mbist`` waits to take the macros and in its
 idle cycle before March C-, and case ``dead`` fills a slot whose second entry is
 due first. The rest is excluded in ``signoff/dornie_tmx.toml``, each with its
 reason:
@@ -553,6 +556,23 @@ The five open survivors stay listed until a test observes them. With
 ``transport_valid`` and ``macros_taken_last`` left without reset in a copy of
 the RTL, all twelve runs passed from a start of zeros, of ones and of random
 values. That is a check of the reasoning above, not a proof.
+
+A fault outside the draw passed every run of the bench until the end of
+``+test=mbist`` was made stricter: in ``tmx_mbist``, the assignment
+``wait_count <= 2'd1`` deleted where the engine leaves for ``LEAVE`` because the
+BIST mode fell while it waits to take the macros. The count then keeps 2 or 0
+instead of 1, so the engine goes idle one cycle late or one cycle early, and
+``hold``, ``ev_ready`` and the sweep after it move with it. The BIST modes of 2
+and 4 cycles did not show it: the second cycle of that wait leaves the count at
+1 anyway, and the ports were dropped and ``ev_ready`` awaited for up to 20
+cycles. The modes of 1 and 3 cycles, with every port offering, now show it.
+With the fault in a copy of the RTL, ``signoff run --only bench`` failed
+``+test=mbist``: after the mode of 1 cycle no port had taken its next record
+in the first cycle after the sweep, and after the mode of 3 cycles
+every port was ready in the last cycle of the sweep (12 errors each). With the
+same fault and the earlier bench, all twelve runs passed. The same assignment
+deleted in the ``SETTLE`` branch fails ``+test=mbist`` too, at the mode of 4
+cycles.
 
 
 Four-state reset simulation

@@ -1337,7 +1337,7 @@ module dornie_tmx_tb;
       wait_ready(0, 200, what);
   endtask
 
-  int short_pulses [2] = '{2, 4};
+  int short_pulses [4] = '{1, 2, 3, 4};
 
   task automatic test_mbist();
     longint cause;
@@ -1378,17 +1378,20 @@ module dornie_tmx_tb;
       apb_check(12'h100 + 12'(16 * p) + 12'(PORT_REFUSED), 32'(taken_total[p]), $sformatf("REFUSED[%0d] after BIST", p));
     end
 
-    // The BIST mode lasts 2 cycles, which ends it while the engine waits to take the macros, and then 4, which
-    // ends it in the idle cycle before March C- starts. Each clears the results and leaves done low.
+    // The BIST mode lasts 1, 2 and 3 cycles, which end it in the first, second and third cycle in which the
+    // engine waits to take the macros, and then 4, which ends it in the idle cycle before March C- starts.
+    // Wherever the mode ends, the engine goes idle three cycles after its fall, so with every port offering,
+    // each port takes its next record in the first cycle after the sweep, no earlier and no later. Each clears
+    // the results and leaves done low.
+    offer_everywhere = 1;
     foreach (short_pulses[n]) begin
       set_bist(1'b1);
       repeat (short_pulses[n] - 1) @(posedge clk);
-      set_bist(1'b0);
-      drop_ports();
-      wait_cycle(bist_held_until);
-      wait_ready(0, 20, $sformatf("a BIST mode of %0d cycles", short_pulses[n]));
+      leave_bist($sformatf("a BIST mode of %0d cycles", short_pulses[n]));
       check_bist_status(1'b0, 1'b0, $sformatf("after a BIST mode of %0d cycles", short_pulses[n]));
     end
+    offer_everywhere = 0;
+    wait_cycles(4);
   endtask
 
   // TEST: BIST THEN TRAFFIC
