@@ -455,6 +455,24 @@ compares placements with each other only.
      - n/a
      - n/a
      - the slow SPEF, the second target of the views' pattern rule, is remade against a key that make reports as older
+   * - F2
+     - e8d373b
+     - ``signoff --only lock,design,bench,coverage,mutants``, the BIST modes of 1 to 4 cycles in the bench (runs/, R17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5 passed; bench 16 of 16, coverage 100%, mutants 28 of 30 and 18 of 20; the ``ENTER`` fault of ``tmx_mbist`` fails ``+test=mbist``
+   * - R17
+     - e8d373b
+     - stages by make in an empty build folder at ac46efb (same flow files), then ``make -j3 signoff`` at e8d373b in that folder, 12 threads (runs/, R17)
+     - +0.005 (sign-off, slow)
+     - 0.0
+     - met at every corner, +0.034 fast
+     - 0
+     - DRC passes
+     - SIGNOFF PASS, 28 groups passed, lock not applicable (no locked limits beside the clone); every own check passes; signoff.csv and picture byte for byte R16's
    * - F1
      - 9f822ce
      - ``signoff --only lock,design,bench,mutants``
@@ -510,6 +528,8 @@ Records:
 - *R16: make signoff from an empty build folder, with settings in the keys*,
   the stage keys with every setting a stage reads, the run from an empty
   folder that signed the block off, and trials T31 and T32.
+- *R17: the stricter BIST bench, and make signoff on its commit*, F2, the fault
+  that the bench now shows, and the sign-off of commit e8d373b.
 - *F1: bench and mutants*, with the survivors.
 - *Flow decisions*, the settings that decided the placement figures.
 - The layout picture of the README shows the final database of R16 (byte for

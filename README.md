@@ -16,8 +16,21 @@ a clean checkout with an empty build folder, at 12 threads, run once through
 and not resumed, from 01:19 to 04:35. Its sign-off ends **SIGNOFF PASS
 dornie_tmx: 29 passed; not applicable: frozen, rebuilt, levels, faults,
 record**, with no pending row. Every own check of the same run passes, and
-make exited 0 (runs/, R16). Later commits change documents and run records
-only. Every figure in this README is R16's unless its row names another run.
+make exited 0 (runs/, R16). Every figure in this README is R16's unless its
+row names another run.
+
+Commit e8d373b makes the end of the bench's `+test=mbist` stricter (BIST modes
+of 1 to 4 cycles, each port taking its next record exactly in the first cycle
+after the sweep); the RTL, constraints and flow are c57c32b's. Run R17 signed
+it off: `make -j3 signoff` at e8d373b, in a build folder whose stages make had
+built empty from ac46efb (the same flow files) at 12 threads. It ends
+**SIGNOFF PASS dornie_tmx: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record**. The lock group had no locked limits beside that
+clone; it passed on e8d373b in F2, which ran the function groups in the
+working checkout. Every own check passes, make exited 0, and the run wrote
+`runs/signoff.csv` and the layout picture byte for byte as R16 did, so R16's
+figures are R17's too (runs/, R17). Later commits change documents and run
+records only.
 
 - Timing: setup +0.005 ns at slow (column 6's `after_last[0]` to
   `out_rec[9]`, in `func` and `mbist`), hold +0.034 ns at fast.
@@ -57,8 +70,10 @@ Open:
   SPEF are two targets of one pattern rule, and the own checks ask for both:
   make's debug output (trial T32) shows the Liberty left as up to date after
   the key's recipe ran, and then the SPEF remade against the same key,
-  which it reports as older. The fast and typical views, of which only the
-  SPEF is asked for, are left alone. The rule is not changed yet.
+  which it reports as older. In R16's folder the fast and typical views were
+  left alone; in R17, where `make signoff` followed a make of `handoff`, all
+  three views and the mode constraints were written again, with the same
+  figures. The rule is not changed yet.
 - Mutants: 2 of 30 in the whole draw and 2 of 20 in control logic survive,
   inside the sign-off's limits: calendar 7's address bit 3 inverted at the
   macro pin, an output's `transport_valid` without its reset (outputs 3 and
